@@ -36,7 +36,7 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Shift mode holds scan and test on, which also bypasses both reset synchronizers.
+    # Shift mode holds scan and test on, which also shortens both reset synchronizers to one stage.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
@@ -80,7 +80,7 @@ set_output_delay {*}$csr_clock -min 0 $axi_outputs
 
 # Scan and test ports
 # scan_en and test_mode are held for many cycles around every shift and capture, so they arrive with the clock.
-# test_mode also reaches the AXI outputs through the reset bypass, so it is timed from aclk: a clk launch would
+# test_mode also reaches the AXI outputs through the reset stage select, so it is timed from aclk: a clk launch would
 # leave those paths half an aclk cycle, which no held input ever sees.
 set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
@@ -104,8 +104,8 @@ set_output_delay {*}$csr_clock -max 760 [get_ports {scan_out[15]}]
 set_output_delay {*}$csr_clock -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-# rst_n and aresetn are asynchronous to their clocks and enter two-flop synchronizers, or the reset nets directly
-# in test mode. Each is bounded to one period of its clock from the pin, and hold is dropped as no edge relation exists.
+# rst_n and aresetn are asynchronous to their clocks and enter two-flop synchronizers, of which test mode takes
+# the first stage alone. Each is bounded to one period of its clock from the pin, and hold is dropped as no edge relation exists.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

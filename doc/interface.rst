@@ -78,7 +78,7 @@ Clocks, resets and test
      - in
      - 1
      - static
-     - 1 in scan test. It bypasses both reset synchronizers. 0 in functional operation.
+     - 1 in scan test. It shortens both reset synchronizers to their first stage. 0 in functional operation.
    * - ``scan_en``
      - in
      - 1
@@ -832,8 +832,10 @@ Transfers at edges 0 and 1 still complete. After edge 1 every ready and valid ou
 is low, and from edge 2 on the domain's logic is held in reset. Because the pin is asynchronous, its
 change can be seen one edge later than you expect. The release is delayed the
 same way. The outputs may rise after the second rising edge at which the pin is sampled high, and
-a transfer in the first cycle after that is handled normally. In test mode the synchronizers are
-bypassed, and the domain is in reset while the pin is low.
+a transfer in the first cycle after that is handled normally. In test mode the reset passes the
+first synchronizer stage alone, so every edge number above is one lower: the outputs are low after
+edge 0 and the logic is held in reset from edge 1. No input reaches an output without a register in
+either mode.
 
 .. list-table::
    :header-rows: 1

@@ -389,8 +389,9 @@ and ``blend_quad1_valid``, and the AXI ready and valid outputs) is its flop ANDe
 synchronized reset of its domain (``axi_awready`` and ``axi_wready`` also with the two valid
 inputs), so the ports close from the same edge at which the reset acts on the logic. The
 synchronizers run on the always-on clocks, and every functional clock gate is held open while the
-core reset is asserted. In test mode both synchronizers are bypassed and their outputs follow the
-pins.
+core reset is asserted. In test mode each synchronizer's output is taken from its first stage, so
+the reset acts one edge after the pin is sampled. A bypass straight from the pin would make a
+combinational path from the reset pin to every handshake output.
 
 A core reset alone empties ``ras_in``, the ring, the tile slots, the packer, dispatch and its links,
 the return links, the write queues and the retire stage. It clears the core copies of TEMP, STATUS,
@@ -967,3 +968,33 @@ figures below come from the runs named in them.
      - no slack figure at synthesis: its estimate has ideal clocks and no repair. After routing no scoreboard path is below the block's worst setup slack of +30.4 ps at SS in the flow's extracted report (flow run at 2e11e14)
    * - measured ``in_quads_per_cycle``, ``out_quads_per_cycle``, ``retire_latency_cycles``
      - 2.000, 2.000 and 7 cycles (bench runs ``test=workload`` and ``test=latency`` at 3f8e122); ``test=workload_ooo`` 2.000 in and out
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change below keeps the behaviour at the ports in functional mode. The bench passes all its runs
+after each one, and the routed netlist is proved equal to the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - unit
+     - change
+     - reason
+   * - ``packer``, ``retire``
+     - The three-entry rings are read through a select that takes entry 0 for the unused index 3.
+     - The reference for the equivalence check held x where a read passed the end of a ring, so the
+       check had to let x of the reference take any value. Simulation gives x there and the netlist
+       some value, which is an RTL defect even where the index cannot occur.
+   * - ``rob_bank``
+     - Each bus's ready bit is looked up from its bus register, and the grant selects among the four
+       results.
+     - The lookup's address came through the grant, so the wait-time recheck (DR14) ran from
+       ``bus_reused`` through the request, the grant and a 512-to-1 select into ``entry_stale``. It
+       met timing by a few ps and missed by 54 ps at SS when every slice moved by 0.04 um in a trial
+       layout.
+   * - ``rst_sync``
+     - In test mode the reset is taken from the synchronizer's first stage instead of the pin.
+     - The bypass made a combinational path from ``rst_n`` to every handshake output in test mode,
+       which missed its bound by 107 ps across the die in the same trial layout.

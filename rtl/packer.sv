@@ -67,11 +67,37 @@ module packer
     return (index == 2'd2) ? 2'd0 : index + 2'd1;
   endfunction
 
+  // Read ring entries by an index that stays below three
+  // Index 3 never occurs. It selects entry 0, so that no read passes the end of the ring.
+  function automatic logic ring_closed(input logic [NUM_WARPS-1:0] closed_v,
+                                       input logic [1:0]           index);
+    logic value;
+    value = closed_v[0];
+    for (int w = 1; w < NUM_WARPS; w++) begin
+      if (index == w[1:0]) begin
+        value = closed_v[w];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [3:0] ring_count(input logic [NUM_WARPS-1:0][3:0] count_v,
+                                            input logic [1:0]                index);
+    logic [3:0] value;
+    value = count_v[0];
+    for (int w = 1; w < NUM_WARPS; w++) begin
+      if (index == w[1:0]) begin
+        value = count_v[w];
+      end
+    end
+    return value;
+  endfunction
+
   // Room for two quads in the fill buffer, or in the buffer after it
   function automatic logic has_room(input logic [NUM_WARPS-1:0]      closed_v,
                                     input logic [NUM_WARPS-1:0][3:0] count_v,
                                     input logic [1:0]                index);
-    return ~closed_v[index] & ((count_v[index] <= 4'd6) | ~closed_v[ring_next(index)]);
+    return ~ring_closed(closed_v, index) & ((ring_count(count_v, index) <= 4'd6) | ~ring_closed(closed_v, ring_next(index)));
   endfunction
 
   assign fill_after = ring_next(fill_index);
@@ -80,11 +106,11 @@ module packer
   // Decode arrivals, spills and the flush
   // A ready packer has room for two quads, so lane 1 of a spill always finds the next buffer free.
   assign arrive     = pk_valid[0] & pk_ready;
-  assign fill_count = count[fill_index];
+  assign fill_count = ring_count(count, fill_index);
   assign fill_total = {1'b0, fill_count} + 5'd1 + {4'b0, pk_valid[1]};
   assign fill_done  = arrive & (fill_total >= 5'd8);
   assign spill      = arrive & (fill_total == 5'd9);
-  assign partial    = ~closed[fill_index] & (fill_count != 4'd0);
+  assign partial    = ~ring_closed(closed, fill_index) & (fill_count != 4'd0);
   assign flush      = ~arrive & partial & (idle_cycles >= cfg_flush_timeout);
 
   // Select the slots that each lane writes
@@ -178,10 +204,19 @@ module packer
   end
 
   // Offer the oldest closed warp
-  assign warp_valid = closed[read_index];
-  assign warp_count = count[read_index];
-  assign warp_quad  = buffer_quad[read_index];
-  assign warp_tag   = buffer_tag[read_index];
+  assign warp_valid = ring_closed(closed, read_index);
+  assign warp_count = ring_count(count, read_index);
+
+  always_comb begin
+    warp_quad = buffer_quad[0];
+    warp_tag  = buffer_tag[0];
+    for (int w = 1; w < NUM_WARPS; w++) begin
+      if (read_index == w[1:0]) begin
+        warp_quad = buffer_quad[w];
+        warp_tag  = buffer_tag[w];
+      end
+    end
+  end
 
   // Request the clock for arrivals, a running flush timer and pops
   assign busy = pk_valid[0] | partial | warp_pop;
@@ -197,8 +232,8 @@ module packer
 
   // Buffer invariants
   assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !warp_pop || warp_valid);
-  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !arrive || !closed[fill_index]);
-  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !spill || !closed[fill_after]);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !arrive || !ring_closed(closed, fill_index));
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !spill || !ring_closed(closed, fill_after));
   assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !warp_valid || (warp_count != 4'd0 && warp_count <= 4'd8));
 
 endmodule

@@ -62,6 +62,9 @@ module retire
   logic [QUEUE-1:0]       queue_lane1;
   logic [PTR_BITS-1:0]    write_ptr;
   logic [PTR_BITS-1:0]    read_ptr;
+  logic [BLEND_BITS-1:0]  head_quad0;
+  logic [BLEND_BITS-1:0]  head_quad1;
+  logic                   head_lane1;
   logic [COUNT_BITS-1:0]  queued;
   logic                   pop;
   logic                   out_load;
@@ -148,11 +151,26 @@ module retire
   assign bypass = out_load & (queued == '0) & read_valid;
   assign enqueue = read_valid & ~bypass;
 
+  // Select the queue head
+  // The pointer never passes the last entry. Other values select entry 0, so that no read passes the end.
+  always_comb begin
+    head_quad0 = queue_quad0[0];
+    head_quad1 = queue_quad1[0];
+    head_lane1 = queue_lane1[0];
+    for (int i = 1; i < QUEUE; i++) begin
+      if (read_ptr == PTR_BITS'(i)) begin
+        head_quad0 = queue_quad0[i];
+        head_quad1 = queue_quad1[i];
+        head_lane1 = queue_lane1[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_queue) begin
-      out_quad0 <= queue_quad0[read_ptr];
-      out_quad1 <= queue_quad1[read_ptr];
-      out_lane1 <= queue_lane1[read_ptr];
+      out_quad0 <= head_quad0;
+      out_quad1 <= head_quad1;
+      out_lane1 <= head_lane1;
     end else if (bypass) begin
       out_quad0 <= join0;
       out_quad1 <= join1;

@@ -61,6 +61,7 @@ module rob_bank
   logic [ROW_BITS-1:0]   push_row;
   logic [COLOR_BITS-1:0] push_color;
   logic                  push_stale;
+  logic [3:0]            bus_stale;
   logic                  oldest;
   logic [1:0]            candidate;
   logic                  pick;
@@ -93,7 +94,15 @@ module rob_bank
   // watch this bank's own sets, which are the only ones for its entries.
   // A stale entry has been written, retired or allocated again since the
   // return check, so it is dropped and never reaches the macro.
-  assign push_stale = ready_row[push_row] | (set_valid & (set_row == push_row));
+  // Each bus's ready bit is looked up from its bus register, so that the
+  // grant selects only among the results and not the lookup's address.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      bus_stale[j] = ready_row[bus_entry[j][ENTRY_BITS-1:BANK_BITS]] | (set_valid & (set_row == bus_entry[j][ENTRY_BITS-1:BANK_BITS]));
+    end
+  end
+
+  assign push_stale = |(grant & bus_stale);
 
   // drain the oldest entry that can leave: a stale one is dropped, a
   // live one is written when its set is not being read

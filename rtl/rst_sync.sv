@@ -14,7 +14,8 @@ module rst_sync (
     stage <= {stage[0], rst_n};
   end
 
-  // Bypass in test mode
-  assign rst = test_mode ? ~rst_n : ~stage[1];
+  // Take the first stage alone in test mode
+  // A bypass straight from the pin would reach the handshake outputs without a register.
+  assign rst = test_mode ? ~stage[0] : ~stage[1];
 
 endmodule
