@@ -45,18 +45,21 @@ def write_job(args):
         shutil.rmtree(inputs / "st")
     shutil.copytree(args.stages, inputs / "st")
 
-    # Let an open value of the reference take any value
-    # Reads past the end of the three-entry rings in the packer and the retire stage are x in the reference
-    # and a fixed value in the netlist. Only free registers accept dont_care, so the job compares the
-    # designs from the reset rather than register by register.
+    # Hold the netlist to every value of an x in the reference
+    # A read past the end of an array would leave x that the netlist fills with some value; such a read
+    # fails the job. The x defaults of the multiplexers that synthesis builds for if-chains in clocked
+    # blocks remain, and the netlist must agree whatever they hold.
     open_lines = open_values(inputs / "findings.txt")
-    golden_x = "dont_care" if open_lines else "free"
     for line in open_lines:
         print(f"eqcheck_job: open value in the reference: {line}")
+    past_end = [line for line in open_lines if line.split()[:2] in (["x", "Index"], ["x", "MemRead"])]
+    if past_end:
+        raise SystemExit(f"eqcheck_job: the reference reads past the end of an array ({len(past_end)} findings)")
+    golden_x = "free"
     print(f"eqcheck_job: golden_x {golden_x}")
 
     # Write the job
-    # The reset synchronizers are bypassed in test mode, so test_mode is held low during the reset.
+    # The reset synchronizers are shortened in test mode, so test_mode is held low during the reset.
     # Without it no register behind them counts as reset. It is free after the reset.
     # reset_cycles counts no tick where several clocks drive the registers, unless each round ticks every clock.
     libraries = ", ".join(f"'{Path(lib).resolve()}'" for lib in args.lib)
