@@ -707,8 +707,11 @@ Access rules
 Thermal sensor
 --------------
 
-The sensor ``tsense`` sits inside the block (``u_thermal/u_tsense``), and its pins are not ports
-of the block. You drive it in simulation through its model.
+The sensor ``tsense`` is a black box inside the block (``u_thermal/u_tsense``), and its pins are not
+ports of the block. Its abstract (``views/tsense.lef``), its Liberty views at the SS, TT and FF
+corners (``views/tsense_ss.lib``, ``views/tsense_tt.lib``, ``views/tsense_ff.lib``) and its
+simulation model (``views/tsense_model.sv``) are reused by chip integration, and each of them must
+hold the pins and figures of this section. You drive the sensor in simulation through its model.
 
 .. list-table::
    :header-rows: 1
@@ -730,21 +733,47 @@ of the block. You drive it in simulation through its model.
      - out
      - 10
      - Temperature code. It changes only at the edge that raises ``VALID`` and holds until the next
-       conversion. Clock-to-output is at most 3 ns.
+       conversion.
    * - ``VALID``
      - out
      - 1
-     - One ``sens_clk`` cycle high at each conversion, at least 32 sensor clocks apart. Clock-to-output
-       is at most 3 ns.
+     - One ``sens_clk`` cycle high at each conversion.
    * - ``VDDTS``, ``VSS``
      - supply
      -
      - Sensor supply and ground. They are not in the RTL.
 
+.. list-table:: Sensor requirements
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - requirement
+   * - outline
+     - 12 x 10 um
+   * - signal pins
+     - On M4 at the west edge, reached through an access strip 0.24 um wide along that edge.
+   * - supply pins
+     - Stripes on M5.
+   * - output timing
+     - ``CODE`` and ``VALID`` are launched by the rising edge of ``CLK``, with a clock-to-output of
+       at most 3 ns.
+   * - conversions
+     - At least 32 sensor clocks apart.
+   * - trims
+     - ``TRIM`` is static and has no timing check.
+   * - supply
+     - 0.2 mW from ``VDDTS`` at the core voltage of each corner, fed by a bump of its own and kept
+       apart from ``VDD``. ``VSS`` is shared with the core.
+   * - placement keep-out
+     - Standard cells stay at least 4 um clear of the outline.
+   * - routing keep-out
+     - No signal routing on M1 to M5 over the outline, apart from the access strip.
+
 The block synchronizes ``VALID`` in three stages on ``clk`` and captures ``CODE`` into TEMP.CODE
-five cycles after the first stage samples ``VALID`` high. In simulation the model
-``views/tsense_model.sv`` converts ``tsense_stim::code`` (``logic [9:0]``) every
-``tsense_stim::interval`` sensor clocks (``int``, at least 32). The testbench owns the package
+five cycles after the first stage samples ``VALID`` high. In simulation the model converts
+``tsense_stim::code`` (``logic [9:0]``) every ``tsense_stim::interval`` sensor clocks (``int``),
+and it never converts more often than the requirements allow. The testbench owns the package
 ``tsense_stim`` in ``tb/tsense_stim.sv`` and sets both.
 
 Requests that meet
