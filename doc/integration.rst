@@ -178,8 +178,9 @@ Both lengths are 15.2 ns, so one pulse can serve both resets.
      - You can use it while the GPU runs. It returns the RW registers to their reset values and
        leaves the traffic going.
    * - test mode
-     - With ``test_mode`` high the synchronizers are bypassed, and the block's reset follows the
-       pins directly.
+     - With ``test_mode`` high each synchronizer is shortened to its first stage, so the block's
+       reset acts one ``clk`` or ``aclk`` edge after the pin is sampled. No input reaches an output
+       without a register in either mode.
 
 Port budgets
 ------------
