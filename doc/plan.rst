@@ -593,21 +593,33 @@ Macro rows and slices
 
 The macros sit in two rows flush with the north and south core edges, each 42 um tall, so the centre
 band between them (102.6 um at the planned outline) holds all the logic. The rows are divided into
-eight vertical slices 38.44 um wide, numbered 0 to 7 from west to east, and each slice holds the
+eight vertical slices 38.4 um wide, numbered 0 to 7 from west to east, and each slice holds the
 four color macros of one set: two in the north row (s mod 4 = 0 and 1) and two in the south row
 (s mod 4 = 2 and 3), with the bank's logic in the centre band between them. In each row the pair
-faces a 5 um routing channel, the west macro mirrored (MY) and the east one in R0, so that the pins
+faces a 4.96 um routing channel, the west macro mirrored (MY) and the east one in R0, so that the pins
 on each macro's west edge face the channel. The south row is mirrored about the x axis (MX and
 R180). At ``NUM_BANKS`` = 8 bank b takes slice b.
 
 The eight position macros stand at the east end of the rows next to ``retire``, macros 0 to 3 in the
-north row and 4 to 7 in the south row, west to east, as two facing pairs in each row with a 5 um
-channel. The rows are therefore 8 x 38.44 + 2 x (2 x 8.36 + 5) = 350.96 um wide. They end at the
+north row and 4 to 7 in the south row, west to east, as two facing pairs in each row with a 4.96 um
+channel. The rows are therefore 8 x 38.4 + 2 x (2 x 8.36 + 4.96) = 350.56 um wide. They end at the
 east core edge, and the 26.2 um left at the west end of the rows joins the centre band for
 ``ras_in``, ``packer`` and ``csr``. Channels carry no cells. If the pins need wider channels than
 the outline allows, the position macros move into the centre band at the east end. At ``NUM_BANKS``
 = 4, the default, bank b takes the slices 2b and 2b+1, with set 0 (``g_slice[0]`` to ``[3]``) in the
 west one and set 1 (``g_slice[4]`` to ``[7]``) in the east one, so the rows keep their width.
+
+The channel width follows from what a channel carries. A 256x64 macro has 141 signal pins on M4 along
+its channel edge, so one channel serves 282 pins. The macros obstruct M1 to M4 only, and the router
+takes many nets over them on M5 to M7, but the width is set as if every pin net ran to the centre
+band inside the channel. The vertical layers there give 27.8 tracks per um on M3, 20.8 on M5 and
+15.6 on M7 (pitches 0.036, 0.048 and 0.064 um), 64.2 in all. The grid's M5 and M7 straps and the
+spacing to the macro edges take up to 30 of those tracks in a channel of this width, counted on the
+final grid. The channel must therefore be (282 + 30) / 64.2 = 4.86 um wide at least, and 38.4 um
+slices leave 38.4 - 2 x 16.72 = 4.96 um. The floorplan check holds every channel to 4.86 um. The
+position macros have 77 signal pins each and use the same width. In the final layout the busiest
+channel mouth is crossed by 239 nets, 120 of them on M3, against 288 free tracks
+(``scripts/channel_tracks.py``, run record Floorplan channels).
 
 The fakeram inputs need about 50 ps of hold at every corner. The channel sides of the centre band
 therefore leave room for about five hold buffers for each macro input.

@@ -33,11 +33,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SENSOR_FAST_LIB)
 export GDS_ALLOW_EMPTY = fakeram.*|tsense
 
 # Floorplan
-export CORE_UTILIZATION = 56
-# The die is 2:1 with a 2 um pin margin all round, so the core is a little flatter than 2:1:
-# (H - 4) / (2H - 4) at the die height H of about 187 um.
-export CORE_ASPECT_RATIO = 0.4946
-export CORE_MARGIN = 2
+# The outline is frozen with the RTL: the 2:1 die that 56% starting utilization gave from the frozen netlist,
+# with a 2 um pin margin all round, snapped to the rows and sites.
+export DIE_AREA = 0 0 370.948 185.492
+export CORE_AREA = 2.052 2.16 368.928 183.33
 export FOOTPRINT_TCL = $(FLOW_ROOT)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macros.tcl

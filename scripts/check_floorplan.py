@@ -14,7 +14,8 @@ UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.01
-CHANNEL_UM = 5.0
+# Narrowest macro channel that carries both macros' pin nets and the straps, as the specification derives it
+CHANNEL_UM = 4.86
 EDGE_UM = 2.0
 TOP_SIGNAL_LAYER = "M7"
 POWER_ONLY_LAYERS = ("M8", "M9")
@@ -67,8 +68,13 @@ def area_of(box):
 
 def check_utilization(design, settings, core, report, synth_area_um2):
     setting = settings.get("CORE_UTILIZATION", "").strip()
-    if not setting:
-        report.add("utilization setting", "MISS", "the settings give no CORE_UTILIZATION")
+    die_setting = settings.get("DIE_AREA", "").strip()
+    core_setting = settings.get("CORE_AREA", "").strip()
+    if not setting and die_setting and core_setting:
+        report.add("utilization setting", "PASS",
+                   f"outline frozen as DIE_AREA = {die_setting}, CORE_AREA = {core_setting}")
+    elif not setting:
+        report.add("utilization setting", "MISS", "the settings give neither CORE_UTILIZATION nor DIE_AREA and CORE_AREA")
     elif abs(float(setting) - UTILIZATION_PCT) > 1e-6:
         report.add("utilization setting", "MISS", f"CORE_UTILIZATION is {setting}, the target is {UTILIZATION_PCT:g}")
     else:

@@ -19,6 +19,7 @@ def test_good_floorplan_passes():
     ("bad_layer", "routing layers"),
     ("bad_halo", "placement halo"),
     ("bad_chain_clock", "scan chains"),
+    ("narrow_channel", "macro orientation"),
 ])
 def test_bad_floorplan_misses(variant, item):
     code, output = run_script("check_floorplan.py", "--def", case("floorplan", f"{variant}.def"), "--settings", SETTINGS)
@@ -32,6 +33,19 @@ def test_off_target_settings_miss():
     assert code == 1
     assert "MISS         utilization setting:" in output
     assert "MISS         routing layers: MAX_ROUTING_LAYER is M9" in output
+
+
+def test_frozen_outline_settings_pass():
+    code, output = run_script("check_floorplan.py", "--def", case("floorplan", "good.def"),
+                              "--settings", case("floorplan", "settings_outline.mk"))
+    assert "PASS         utilization setting: outline frozen" in output
+
+
+def test_settings_without_outline_miss():
+    code, output = run_script("check_floorplan.py", "--def", case("floorplan", "good.def"),
+                              "--settings", case("floorplan", "settings_no_outline.mk"))
+    assert code == 1
+    assert "MISS         utilization setting:" in output
 
 
 def test_unstitched_chains_are_not_a_pass():

@@ -26,7 +26,8 @@ def build(variant):
     north_y = CORE[3] - COLOR[1]
     x = 10.0
     for pair in range(4):
-        left, right = x, x + COLOR[0] + 5.0
+        channel = 4.8 if variant == "narrow_channel" and pair == 2 else 5.0
+        left, right = x, x + COLOR[0] + channel
         north = ("FN", "N")
         if variant == "bad_orientation" and pair == 1:
             north = ("N", "N")
@@ -125,7 +126,7 @@ def build(variant):
 
 
 def main():
-    for variant in ("good", "bad_orientation", "bad_pin_side", "bad_layer", "bad_halo", "bad_chain_clock", "unstitched"):
+    for variant in ("good", "bad_orientation", "bad_pin_side", "bad_layer", "bad_halo", "bad_chain_clock", "unstitched", "narrow_channel"):
         path = os.path.join(HERE, f"{variant}.def")
         with open(path, "w") as handle:
             handle.write(build(variant))
