@@ -18,7 +18,7 @@ ci:
 
 # Model and script tests
 ci-tests:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests tools
 
 # Lock, design, bench and mutants
 ci-function:
