@@ -985,7 +985,10 @@ Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each change below keeps the behaviour at the ports in functional mode. The bench passes all its runs
-after each one, and the routed netlist is proved equal to the changed RTL.
+with the changes, and the routed netlist is proved equal to the changed RTL. Together they bring
+synthesis to 83,544 cells (17,904 registers) and 11,780 um2 of standard cells, from 79,746 cells and
+11,380 um2, almost all of it in the twelve added ready-bit selects. The outline stays as frozen, so
+the starting utilization rises from 56.1% to 56.7%.
 
 .. list-table::
    :header-rows: 1
