@@ -142,7 +142,7 @@ flow_ci: eco
 	  --log $(FLOW_WORK)/logs/asap7/iwan_wpd/base/5_ci_report.log --pending signoff/pending
 
 # The last netlist of the flow against the RTL, with the scan chains stitched and scan_en held at 0
-# The reference comes first, because its findings decide how the job treats x.
+# The reference comes first, because a read past the end of an array in its findings stops the job.
 EQUIVALENCE_DB     ?= $(FLOW_RESULTS)/6_final.odb
 EQUIVALENCE_STAGES ?= $(SYNTH_DIR)/stages
 EQUIVALENCE_DIR    ?= $(FLOW_WORK)/eqcheck
