@@ -722,6 +722,147 @@ of the ``clk`` tree within about 20 ps at both corners, because every CSR path b
 domains sees their difference as skew (Iwan-WPD design review, DR6). ``sens_clk`` drives one pin
 through one buffer. ``scan_en`` gets a buffer tree of its own.
 
+Measured trees
+~~~~~~~~~~~~~~
+
+The table gives the trees of the final layout from the clock tree report (``make clock-report``),
+which times the routed layout with its parasitics in one session for each mode and corner. Insertion
+is the mean latency of a group's registers, midway between early and late arrival, skew is the
+spread between its earliest and latest register, and slew is the worst at any pin of its tree. The
+two modes give the same figures. The run and the macros' figures are recorded in Clock trees of the
+final layout.
+
+.. list-table:: Clock trees of the final layout (ps)
+   :header-rows: 1
+   :widths: 26 10 8 12 10 12 10 12
+
+   * - clock and gate
+     - registers
+     - macros
+     - insertion at SS
+     - skew at SS
+     - insertion at FF
+     - skew at FF
+     - worst slew at SS
+   * - ``clk``, ``g_cg_bank[0].u_cg_bank``
+     - 538
+     - 8
+     - 423.4
+     - 29.3
+     - 227.9
+     - 26.2
+     - 143.2
+   * - ``clk``, ``g_cg_bank[1].u_cg_bank``
+     - 538
+     - 8
+     - 427.4
+     - 27.7
+     - 230.8
+     - 22.1
+     - 112.6
+   * - ``clk``, ``g_cg_bank[2].u_cg_bank``
+     - 538
+     - 8
+     - 427.1
+     - 19.9
+     - 231.6
+     - 20.0
+     - 121.4
+   * - ``clk``, ``g_cg_bank[3].u_cg_bank``
+     - 538
+     - 8
+     - 429.6
+     - 20.3
+     - 231.6
+     - 20.3
+     - 112.5
+   * - ``clk``, ``u_cg_always``
+     - 189
+     - 0
+     - 387.9
+     - 13.9
+     - 206.4
+     - 10.4
+     - 55.5
+   * - ``clk``, ``u_cg_dsp``
+     - 2,325
+     - 0
+     - 389.3
+     - 24.4
+     - 207.8
+     - 15.4
+     - 73.6
+   * - ``clk``, ``u_cg_front``
+     - 1,131
+     - 0
+     - 384.5
+     - 25.2
+     - 207.5
+     - 18.2
+     - 65.9
+   * - ``clk``, ``u_cg_packer``
+     - 2,724
+     - 0
+     - 388.1
+     - 6.1
+     - 209.2
+     - 8.3
+     - 66.1
+   * - ``clk``, ``u_cg_ret``
+     - 3,305
+     - 0
+     - 388.4
+     - 20.9
+     - 211.0
+     - 14.1
+     - 60.9
+   * - ``clk``, ``u_cg_retire``
+     - 3,279
+     - 8
+     - 398.1
+     - 18.9
+     - 221.0
+     - 11.4
+     - 105.5
+   * - ``clk``, ``u_cg_sb``
+     - 2,668
+     - 0
+     - 393.0
+     - 20.0
+     - 217.0
+     - 14.9
+     - 57.5
+   * - ``clk``, all
+     - 17,773
+     - 40
+     - 395.3
+     - 60.2
+     - 215.1
+     - 39.7
+     - 143.2
+   * - ``aclk``, ``u_cg_axi``
+     - 131
+     - 0
+     - 380.4
+     - 2.5
+     - 197.9
+     - 4.2
+     - 55.5
+   * - ``sens_clk``, sensor ``CLK``
+     - 0
+     - 1
+     - 99.3
+     -
+     - 48.9
+     -
+     - 100.5
+
+``aclk`` reaches its registers 14.9 ps before ``clk`` at SS and 17.2 ps before it at FF, within the
+20 ps above. The insertion of ``clk`` is about 95 ps above the 300 ps estimated for the tree at SS,
+and the four bank groups arrive about 35 ps after the others. The macros arrive 12 to 32 ps after
+their group's registers on average rather than ahead of them, and the worst slews lie at the inputs
+of the macros' clock buffers, which hang on the root nets of the bank gates.
+
 Timing budgets
 --------------
 

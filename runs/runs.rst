@@ -96,3 +96,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 15,784 (cells)
      - Final sign-off run
+   * - clock tree report
+     - 2e11e14
+     - routed layout, clock figures
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not recorded
+     - Clock trees of the final layout
