@@ -112,8 +112,8 @@ always-on gates enabled by ``~scan_en``.
      - Global route congestion map and overflow at the first placement. Result: 163 tracks over
        on 155 gcell edges at the first placement (8 banks), worst 113% beside the sensor; at the
        final layout M4 and M6 are 44% used over the die, global routing leaves no edge short of
-       real tracks, and detailed routing ends with no violation. No congestion picture is
-       committed; the layout picture in ``runs/`` shows M2 only.
+       real tracks, and detailed routing ends with no violation. The congestion map of the final
+       layout and the M6 wiring over its macro rows are drawn in the pictures of the final layout.
    * - DR9
      - Two warp buffers against four beats per warp left no slack, so any stall of a dispatch link
        stopped the input.

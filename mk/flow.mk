@@ -35,7 +35,7 @@ CHECK_STAMP      = mkdir -p $(STAMPS); \
                      echo "$(1): scripts changed, redoing it"; rm -f $(FLOW_RESULTS)/$(2); fi
 WRITE_STAMP      = $(call INPUT_HASH,$(1)) > $(STAMPS)/$(1)
 
-.PHONY: synth floorplan place place_report cts grt route eco final views pictures flow_ci eqcheck ir_estimate
+.PHONY: synth floorplan place place_report cts grt route eco final views flow_ci eqcheck ir_estimate
 
 # Synthesize at the slow corner
 synth: $(SYNTH_DIR)/iwan_wpd.v
@@ -110,19 +110,6 @@ views: $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/iwan_wpd.gds
 	cp $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/iwan_wpd.def
 	ls -l $(VIEWS_DIR)
-
-# Pictures of the placed and routed layout; M6 alone shows the retire bus over the macro rows
-PICTURES      := $(FLOW_WORK)/pictures
-DRAW           = PICTURE_DEF=$(1) PICTURE=$(PICTURES)/$(2).png PICTURE_LAYERS="$(3)" \
-                 QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
-
-pictures:
-	mkdir -p $(PICTURES)
-	$(call DRAW,$(FLOW_RESULTS)/3_place.def,placed,M1 M4 M5)
-	if [ -f $(FLOW_RESULTS)/6_final.def ]; then \
-	  $(call DRAW,$(FLOW_RESULTS)/6_final.def,routed,M1 M4 M5) && \
-	  $(call DRAW,$(FLOW_RESULTS)/6_final.def,routed_m6,M6); \
-	fi
 
 # Static drop estimate of the final layout at the bump sources; IR_POWER may name a table of instance powers
 IR_POWER ?=

@@ -44,3 +44,34 @@ is 0.086% (0.605 mV), no standard cell lies within 4 um of the sensor and no sig
 to M5 over it, every pin is on its planned edge, the 16 scan chains hold 131 to 1,187 flops (15 on
 clk, 1 on aclk), and the four-state reset simulation finds all 32 control outputs known after reset
 on the RTL. The sign-off figures of this layout are in the run record of the final sign-off run.
+
+Pictures
+--------
+
+The three pictures of this layout in ``runs/`` were drawn from its ``6_final.def`` by ``make pictures
+PICTURE_DEF=<layout folder>/6_final.def PICTURES=runs``, whose rule is in ``mk/pictures.mk``. An
+openroad session (``flow/picture.tcl``) lists the clock nets by clock-gate group and routes the placed
+cells afresh with the flow's global-route settings, and KLayout's Python module (``flow/picture.py``)
+draws the pictures, each 1,000 pixels wide with its legend below the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - what it shows
+   * - ``runs/layout.png``
+     - The standard cells in the centre band, the macro rows with their outlines, the M6 signal
+       wiring over the macro rows (the retire bus), and the sensor with its 4 um placement keep-out.
+   * - ``runs/clock_tree.png``
+     - The wiring of every clock net over a dimmed placement, each clock-gate group in its own
+       colour, the ``clk`` trunk above the gates in white, ``aclk`` in magenta and ``sens_clk`` in
+       grey.
+   * - ``runs/congestion.png``
+     - The share of the M2 to M7 tracks that the fresh global route fills, the larger of the
+       horizontal and the vertical share in each routing cell, averaged over squares of two by two
+       cells (1.14 um). Tracks blocked by a macro or the power grid count as filled, so the macro
+       rows read 80 to 90% from their own obstructions.
+
+The fresh global route in openroad on the final placement left no overflow. It used 41.8% of M2,
+45.4% of M3, 46.2% of M4, 37.5% of M5, 35.4% of M6 and 17.9% of M7. It is not the flow's own global
+route, whose overflow the table of runs gives.

@@ -106,3 +106,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not reported
      - not recorded
      - Clock trees of the final layout
+   * - global route for the congestion picture
+     - 2e11e14
+     - global route (openroad, on the final placement)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not recorded
+     - Final layout
