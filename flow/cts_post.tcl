@@ -89,7 +89,9 @@ foreach {macro_name net_name} $::macro_clock_nets {
 # Hang every macro on the tree point closest to a lead ahead of its registers
 # Each macro gets a buffer of its own at the edge of the centre band below its clock pin, because a fakeram clock
 # pin loads 25 fF and a few of them would slow the tree net that they join. Points within 30 um of the buffer come
-# first, and each micron counts as half a picosecond for the stub.
+# first, and each micron counts as half a picosecond for the stub. The clock pin lies at the far end of the
+# macro's channel edge, 41.7 um from the band, so the buffer is a strong one and its net is routed at twice the
+# width and spacing: with a BUFx4f and a plain wire the pins' slew was 71 to 83 ps at TT, over the 60 ps limit.
 set ::macro_buffers [dict create]
 proc ::hang_macros {lead} {
     set block [ord::get_db_block]
@@ -116,7 +118,7 @@ proc ::hang_macros {lead} {
         set net [lindex $best 0]
         if {![dict exists $::macro_buffers $macro_name]} {
             $clock_pin connect $net
-            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $macro_name/clk] \
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $macro_name/clk] \
                 -location [list $pin_x $buffer_y] -buffer_name macro_clock -net_name macro_clock
             foreach iterm [[$clock_pin getNet] getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -176,6 +178,13 @@ foreach lead {0 30 60 90 120 150} {
 }
 ::hang_macros $best_lead
 puts "Clock tree: macros hung $best_lead ps ahead of their registers"
+
+# Route the macro clock stubs wide
+create_ndr -name macro_clock -width {M2:M7 *2} -spacing {M2:M7 *2}
+dict for {macro_name buffer} $::macro_buffers {
+    assign_ndr -ndr macro_clock -net [[[[$block findInst $macro_name] findITerm clk] getNet] getName]
+}
+puts "Clock tree: [dict size $::macro_buffers] macro clock stubs routed at twice the width and spacing"
 dict for {macro_name tap} $::macro_tap {
     lassign $tap net latency mean
     puts [format "  %-55s %-28s %6.1f ps (registers %6.1f ps)" $macro_name $net $latency $mean]
