@@ -45,8 +45,11 @@ ROUTED_NETLIST  = $(FLOW_RESULTS)/6_final.v
 SYNTH_NETLIST   = $(FLOW_RESULTS)/1_2_yosys.v
 SENSOR_BUMPS    = $(shell $(PYTHON) -c 'import tomllib; print(";".join(f"{x} {y}" for _, x, y in tomllib.load(open("signoff/iwan_wpd.sources.toml", "rb"))["power"]["sources"]["VDDTS"]))')
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv for the record check
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(CONFIG) -j 4 --out $(SIGNOFF_OUT)/iwan_wpd
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwan_wpd
 	$(MAKE) --no-print-directory signoff-own
 
 # Standard-cell power of the workload's idle window
