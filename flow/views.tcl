@@ -1,29 +1,29 @@
 # Block views for one corner
 
-source $::env(SCRIPTS_DIR)/load.tcl
-set view_corner $::env(CORNERS)
+set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 
-# Read the routed layout and its extracted parasitics
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Read the routed layout and its extracted parasitics at this corner alone
+# With several corners loaded, every timing view gets the slow corner's clock-to-output.
+set_thread_count $::env(VIEWS_THREADS)
+foreach library $::env(VIEWS_LIBS) {
+    read_liberty $library
+}
+read_db $::env(VIEWS_RESULTS)/6_final.odb
+read_spef $::env(VIEWS_RESULTS)/6_final.spef
 
-# Read the functional constraints without the port drivers
+# Read the functional constraints of this corner without the port drivers
 # The timing model would count the driving cell of the clock port into every arc, so the views are written from
 # constraints that leave it out.
-set mode func
-set ::clock_tree_built 1
-source $views/iwan_wpd_model.sdc
+read_sdc $::env(VIEWS_WORK)/model_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # Write the timing view of this corner
-write_timing_model -corner $view_corner -library_name iwan_wpd_$view_corner $views/iwan_wpd_$view_corner.lib
-file copy -force $::env(RESULTS_DIR)/6_final.spef $views/iwan_wpd_$view_corner.spef
-puts "Views: wrote iwan_wpd_$view_corner.lib and iwan_wpd_$view_corner.spef"
+write_timing_model -library_name iwan_wpd_$corner $views/iwan_wpd_$corner.lib
+puts "Views: wrote iwan_wpd_$corner.lib"
 
-# Write the abstract and the routed netlist once
-if {$view_corner eq "slow"} {
+# Write the abstract and the routed netlist without the physical-only cells, once
+if {$::env(VIEWS_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $views/iwan_wpd.lef
     set physical {}
     foreach lib [[ord::get_db] getLibs] {

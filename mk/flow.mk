@@ -96,21 +96,6 @@ final: eco
 	$(FLOW_MAKE) $(KEEP_SYNTH) finish
 	$(MAKE) --no-print-directory views
 
-# Hand-off views: abstract, timing views in one session a corner, routed netlist, parasitics and constraints
-VIEWS_DIR     := $(FLOW_WORK)/views
-
-views: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' constraints/flow.sdc > $(VIEWS_DIR)/iwan_wpd_model.sdc
-	{ echo "set mode func"; cat constraints/flow.sdc; } > $(VIEWS_DIR)/iwan_wpd.sdc
-	for corner in slow fast; do \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/iwan_wpd.gds
-	cp $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/iwan_wpd.def
-	ls -l $(VIEWS_DIR)
-
 # Pictures of the placed and routed layout; M6 alone shows the retire bus over the macro rows
 PICTURES      := $(FLOW_WORK)/pictures
 DRAW           = PICTURE_DEF=$(1) PICTURE=$(PICTURES)/$(2).png PICTURE_LAYERS="$(3)" \

@@ -1,0 +1,44 @@
+# Hand-off views of the routed block
+
+# The views are built from one routed layout folder, the flow's own unless VIEWS_RESULTS names another, which is
+# only read.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_DIR     := $(FLOW_WORK)/views
+VIEWS_WORK    := $(abspath $(BUILD)/checks/views)
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES   := func shift
+VIEWS_THREADS ?= 4
+NLDM_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Liberty of one corner: the cells of the three threshold flavours, the macros and the sensor
+CORNER_LIBS    = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                   OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz,\
+                   $(NLDM_DIR)/asap7sc7p5t_$(group))) \
+                 $(NLDM_DIR)/fakeram_256x64.lib $(NLDM_DIR)/fakeram7_256x32.lib $(abspath views/tsense_$(2).lib)
+LIBS_ss        = $(call CORNER_LIBS,SS,ss)
+LIBS_tt        = $(call CORNER_LIBS,TT,tt)
+LIBS_ff        = $(call CORNER_LIBS,FF,ff)
+
+# One session of the layout tool on the routed block at one corner, with its log
+VIEWS_SESSION  = (set -o pipefail; VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+                 VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBS="$(LIBS_$(1))" VIEWS_THREADS=$(VIEWS_THREADS) \
+                 VIEWS_ABSTRACT=$(if $(filter ss,$(1)),1,0) \
+                 $(call LAYOUT_SCRIPT,flow/$(3).tcl) 2>&1 | tee $(VIEWS_WORK)/logs/$(3)_$(2)_$(1).log)
+
+.PHONY: views views-folder $(addprefix views-,$(VIEWS_CORNERS))
+
+# Build every view into one folder, with the hashes of the files handed over
+views: $(addprefix views-,$(VIEWS_CORNERS))
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/iwan_wpd.gds
+	cd $(VIEWS_DIR) && sha256sum iwan_wpd* > SHA256SUMS
+	ls -l $(VIEWS_DIR)
+
+views-folder: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.spef $(VIEWS_RESULTS)/6_final.gds
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)/logs
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/logs
+
+# Constraints of each mode, then the timing view and parasitics of the corner; the abstract and netlist at SS
+$(addprefix views-,$(VIEWS_CORNERS)): views-%: views-folder
+	$(foreach mode,$(VIEWS_MODES),$(call VIEWS_SESSION,$*,$(mode),views_sdc) && ) true
+	$(call VIEWS_SESSION,$*,func,views)
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/iwan_wpd_$*.spef
