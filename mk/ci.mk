@@ -62,3 +62,4 @@ signoff-own: idle-power
 	$(PYTHON) scripts/reset_x.py --sim '$(FOUR_STATE_SIM)' --rtl --work $(BUILD)/checks/reset_rtl
 	$(PYTHON) scripts/reset_x.py --sim '$(FOUR_STATE_GATES)' --netlist $(SYNTH_NETLIST) --work $(BUILD)/checks/reset_synth
 	$(PYTHON) scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --threads 4 --work $(BUILD)/checks/scan
+	$(MAKE) --no-print-directory views-check

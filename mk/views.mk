@@ -42,3 +42,20 @@ $(addprefix views-,$(VIEWS_CORNERS)): views-%: views-folder
 	$(foreach mode,$(VIEWS_MODES),$(call VIEWS_SESSION,$*,$(mode),views_sdc) && ) true
 	$(call VIEWS_SESSION,$*,func,views)
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/iwan_wpd_$*.spef
+
+# Checks of the views against the routed layout; every check runs, and the target fails if any failed
+VIEWS_CHECKS  := views-abstract
+.PHONY: views-check $(VIEWS_CHECKS)
+
+views-check:
+	@failed=0; \
+	for check in $(VIEWS_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
+	done; \
+	echo "views-check: $$failed of $(words $(VIEWS_CHECKS)) failed"; \
+	test $$failed -eq 0
+
+# Pins by interface, side and layer, supply pins, and obstructions over the block and the sensor
+views-abstract:
+	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/iwan_wpd.lef --def $(VIEWS_RESULTS)/6_final.def
