@@ -1,5 +1,7 @@
 # Hand-off view checks on their cases
 
+import os
+
 from conftest import case, run_script
 
 PLACEMENT = case("views", "abstract_placement.def")
@@ -39,3 +41,127 @@ def test_missing_layout_cannot_run():
     code, output = run_script("check_abstract.py", case("views", "abstract_good.lef.gz"), "--def", case("views", "absent.def"))
     assert code == 2
     assert "missing file" in output
+
+
+# The open simulator stands in for the project's, as in the reset check's tests
+SIMULATOR = "iverilog -g2012 -o {work}/sim.vvp -c {filelist} -s {top} && vvp -n {work}/sim.vvp"
+
+
+def netlist_run(tmp_path, variant, simulator=SIMULATOR):
+    return run_script("check_netlist_sim.py", case("views", f"netlist_pipe{variant}.v"), "--sim", simulator,
+                      "--design", case("views", "netlist_pipe.json"), "--runs", "+test=pipe", "--models",
+                      "--work", str(tmp_path))
+
+
+def test_netlist_passes_its_bench(tmp_path):
+    code, output = netlist_run(tmp_path, "")
+    assert code == 0
+    assert "PASS         bench test=pipe: BENCH PASS on the netlist" in output
+
+
+def test_broken_netlist_misses(tmp_path):
+    code, output = netlist_run(tmp_path, "_broken")
+    assert code == 1
+    assert "MISS         bench test=pipe: the run fails" in output
+
+
+def test_netlist_with_fill_cells_misses(tmp_path):
+    code, output = netlist_run(tmp_path, "_filler")
+    assert code == 1
+    assert "MISS         no physical-only cells: the netlist holds FILLER_ASAP7_75t_R" in output
+
+
+def test_run_without_verdict_cannot_run(tmp_path):
+    code, output = netlist_run(tmp_path, "", simulator="true")
+    assert code == 2
+    assert "ended without a verdict" in output
+
+
+SEQUENTIAL_SS = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM",
+                             "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
+
+
+def parasitics(tmp_path, variant):
+    return run_script("check_parasitics.py", case("views", f"parasitics_pipe{variant}.spef"),
+                      "--netlist", case("views", "netlist_pipe.v"), "--top", "pipe_case", "--libs", SEQUENTIAL_SS,
+                      "--work", str(tmp_path))
+
+
+def test_full_parasitics_pass(tmp_path):
+    code, output = parasitics(tmp_path, "")
+    assert code == 0
+    assert "PASS         parasitics_pipe.spef annotation: 4 of 4 nets annotated" in output
+
+
+def test_net_without_parasitics_misses(tmp_path):
+    code, output = parasitics(tmp_path, "_short")
+    assert code == 1
+    assert "MISS         parasitics_pipe_short.spef annotation: 1 loaded nets without full parasitics: u_first/QN" in output
+
+
+def test_parasitics_of_another_netlist_miss(tmp_path):
+    code, output = parasitics(tmp_path, "_unknown")
+    assert code == 1
+    assert "net stage_x not found" in output
+
+
+def gds(tmp_path, copy_bytes, report, layout_first=True):
+    layout = tmp_path / "6_final.gds"
+    copy = tmp_path / "iwan_wpd.gds"
+    layout.write_bytes(b"routed layout")
+    copy.write_bytes(copy_bytes)
+    report_path = tmp_path / "report.json"
+    report_path.write_text(open(case("views", report)).read())
+    if layout_first:
+        os.utime(layout, (1000, 1000))
+    else:
+        os.utime(report_path, (1000, 1000))
+    return run_script("check_gds.py", str(copy), "--layout", str(layout), "--report", str(report_path))
+
+
+def test_copy_of_signed_off_layout_passes(tmp_path):
+    code, output = gds(tmp_path, b"routed layout", "signoff_passed.json")
+    assert code == 0
+    assert "PASS         DRC and LVS" in output
+
+
+def test_other_gds_misses(tmp_path):
+    code, output = gds(tmp_path, b"earlier layout", "signoff_passed.json")
+    assert code == 1
+    assert "MISS         copy of the layout" in output
+
+
+def test_failed_lvs_misses(tmp_path):
+    code, output = gds(tmp_path, b"routed layout", "signoff_lvs_failed.json")
+    assert code == 1
+    assert "MISS         DRC and LVS: lvs fail" in output
+
+
+def test_layout_written_after_signoff_misses(tmp_path):
+    code, output = gds(tmp_path, b"routed layout", "signoff_passed.json", layout_first=False)
+    assert code == 1
+    assert "written after the sign-off run" in output
+
+
+def constraints(tmp_path, variant):
+    return run_script("check_constraints.py", case("views", f"constraints_pipe{variant}.sdc"),
+                      "--netlist", case("views", "netlist_pipe.v"), "--top", "pipe_case", "--libs", SEQUENTIAL_SS,
+                      "--work", str(tmp_path))
+
+
+def test_plain_constraints_pass(tmp_path):
+    code, output = constraints(tmp_path, "")
+    assert code == 0
+    assert "PASS         constraints_pipe.sdc reads cleanly" in output
+
+
+def test_sourced_budget_misses(tmp_path):
+    code, output = constraints(tmp_path, "_sourced")
+    assert code == 1
+    assert "MISS         constraints_pipe_sourced.sdc stands alone: 2 lines" in output
+
+
+def test_unmatched_port_misses(tmp_path):
+    code, output = constraints(tmp_path, "_unmatched")
+    assert code == 1
+    assert "port 'd_valid' not found" in output

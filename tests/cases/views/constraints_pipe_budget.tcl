@@ -1,0 +1,2 @@
+# Constraints case: a budget kept in another file
+set budget 580.40
