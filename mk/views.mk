@@ -44,7 +44,9 @@ $(addprefix views-,$(VIEWS_CORNERS)): views-%: views-folder
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/iwan_wpd_$*.spef
 
 # Checks of the views against the routed layout; every check runs, and the target fails if any failed
-VIEWS_CHECKS  := views-abstract
+VIEWS_CHECKS  := views-abstract views-timing views-netlist views-constraints views-parasitics views-gds
+VIEWS_REPORT  ?= $(abspath $(SIGNOFF_OUT)/iwan_wpd/report.json)
+EACH_CORNER    = status=0; $(foreach corner,$(VIEWS_CORNERS),$(call $(1),$(corner)) || status=1;) exit $$status
 .PHONY: views-check $(VIEWS_CHECKS)
 
 views-check:
@@ -59,3 +61,32 @@ views-check:
 # Pins by interface, side and layer, supply pins, and obstructions over the block and the sensor
 views-abstract:
 	$(PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/iwan_wpd.lef --def $(VIEWS_RESULTS)/6_final.def
+
+# Setup and hold at sampled inputs, clock-to-output at sampled outputs and input-to-output arcs of each timing view
+# against flat timing of the routed layout at the same corner
+TIMING_CHECK   = $(PYTHON) scripts/check_timing_views.py $(VIEWS_DIR)/iwan_wpd_$(1).lib --design $(VIEWS_RESULTS)/6_final.def \
+                 --spef $(VIEWS_DIR)/iwan_wpd_$(1).spef --sdc $(VIEWS_WORK)/model_$(1).sdc --libs $(LIBS_$(1)) \
+                 --work $(VIEWS_WORK)/timing_$(1)
+
+views-timing:
+	$(call EACH_CORNER,TIMING_CHECK)
+
+# The netlist in the no-contention latency run and the sustained workload
+views-netlist:
+	$(PYTHON) scripts/check_netlist_sim.py $(VIEWS_DIR)/iwan_wpd.v --sim '$(FOUR_STATE_GATES)' --work $(VIEWS_WORK)/netlist
+
+# Constraints of both modes at each corner: nothing sourced, every budget a number, read cleanly on the netlist
+CONSTRAINTS_CHECK = $(PYTHON) scripts/check_constraints.py $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/iwan_wpd_$(mode)_$(1).sdc) \
+                    --netlist $(VIEWS_DIR)/iwan_wpd.v --libs $(LIBS_$(1)) --work $(VIEWS_WORK)/constraints_$(1)
+
+views-constraints:
+	$(call EACH_CORNER,CONSTRAINTS_CHECK)
+
+# Parasitics of each corner read cleanly and annotate every loaded net of the netlist
+views-parasitics:
+	$(PYTHON) scripts/check_parasitics.py $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/iwan_wpd_$(corner).spef) \
+	  --netlist $(VIEWS_DIR)/iwan_wpd.v --libs $(LIBS_ss) --work $(VIEWS_WORK)/parasitics
+
+# The GDS is the layout's, which passed DRC and LVS in the sign-off run
+views-gds:
+	$(PYTHON) scripts/check_gds.py $(VIEWS_DIR)/iwan_wpd.gds --layout $(VIEWS_RESULTS)/6_final.gds --report $(VIEWS_REPORT)

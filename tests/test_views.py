@@ -165,3 +165,46 @@ def test_unmatched_port_misses(tmp_path):
     code, output = constraints(tmp_path, "_unmatched")
     assert code == 1
     assert "port 'd_valid' not found" in output
+
+
+def timing(tmp_path, view, corner="FF"):
+    nldm = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM")
+    libraries = [os.path.join(nldm, f"asap7sc7p5t_{group}") for group in
+                 (f"INVBUF_RVT_{corner}_nldm_220122.lib.gz", f"SIMPLE_RVT_{corner}_nldm_211120.lib.gz", f"SEQ_RVT_{corner}_nldm_220123.lib")]
+    return run_script("check_timing_views.py", case("views", view), "--design", case("views", "timing_case.v"),
+                      "--sdc", case("views", "timing_case.sdc"), "--top", "timing_case", "--libs", *libraries,
+                      "--interfaces", "a", "y", "--constant", "test_mode", "--scan-enable", "", "--work", str(tmp_path))
+
+
+def test_view_of_its_corner_passes(tmp_path):
+    code, output = timing(tmp_path, "timing_ff.lib")
+    assert code == 0
+    assert "PASS         y* timing" in output
+    assert "PASS         input-to-output arcs: 4 checks" in output
+    assert "1 that only test_mode opens, which the functional view leaves out: b to w" in output
+
+
+def test_slow_clock_to_output_misses(tmp_path):
+    code, output = timing(tmp_path, "timing_ff_slow_output.lib")
+    assert code == 1
+    assert "MISS         y* timing" in output
+
+
+def test_missing_input_to_output_arc_misses(tmp_path):
+    code, output = timing(tmp_path, "timing_ff_no_arc.lib")
+    assert code == 1
+    assert "MISS         input-to-output arcs: 4 only in the flat block (b to z (max)" in output
+
+
+def test_view_of_another_corner_misses(tmp_path):
+    code, output = timing(tmp_path, "timing_ss.lib")
+    assert code == 1
+    assert "MISS         y* timing" in output
+
+
+def test_constraints_without_load_cannot_run(tmp_path):
+    code, output = run_script("check_timing_views.py", case("views", "timing_ff.lib"), "--design", case("views", "timing_case.v"),
+                              "--sdc", case("views", "constraints_pipe_budget.tcl"), "--libs", SEQUENTIAL_SS,
+                              "--work", str(tmp_path))
+    assert code == 2
+    assert "sets no load" in output
