@@ -11,36 +11,173 @@ follow the estimated outline and are replaced by the figures of the routed block
 Views
 -----
 
-``make views`` builds every view from the checkout.
+``make views`` builds every view of the routed block into ``build/flow/views``. ``make final`` runs it
+after the layout, and from a clean checkout you can point it at a routed layout folder with
+``VIEWS_RESULTS``, which it only reads. ``make views-check`` checks the views against that layout, and
+``make signoff`` runs those checks with the project's other own checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 30 56
 
    * - view
+     - files
      - content
    * - GDS
-     - The routed block with the SRAM macros merged. The sensor ``tsense`` is a cell reference whose
-       layout comes with the sensor's own views.
+     - ``iwan_wpd.gds``
+     - The routed block with the SRAM macros merged, the same file that passed DRC and LVS in the
+       sign-off run. The sensor ``tsense`` is a cell reference whose layout comes with the sensor's
+       own views.
    * - LEF
-     - Abstract of the block: outline, signal pins on M4 to M7, supply pins, and obstructions on
-       every layer that the block uses.
+     - ``iwan_wpd.lef``
+     - Abstract of the block: outline, signal pins on their planned edges and layers, the supply pins
+       ``VDD``, ``VSS`` and ``VDDTS``, and obstructions on M1 to M9 over the whole block.
    * - Liberty
-     - Timing abstract of the block at the slow (SS), typical (TT) and fast (FF) corner, each
-       written in a session of its own.
+     - ``iwan_wpd_ss.lib``, ``iwan_wpd_tt.lib``, ``iwan_wpd_ff.lib``
+     - Timing view of the block at SS, TT and FF (see Timing views).
    * - netlist
-     - Verilog netlist of the routed block, scan chains stitched.
+     - ``iwan_wpd.v``
+     - Verilog netlist of the routed block without tap, fill and decap cells, scan chains stitched.
    * - SPEF
-     - Parasitics of the routed block.
+     - ``iwan_wpd_ss.spef``, ``iwan_wpd_tt.spef``, ``iwan_wpd_ff.spef``
+     - Parasitics of the routed block for each corner. ASAP7 has one set of extraction rules, so the
+       three files hold the same parasitics.
    * - SDC
-     - Constraints for each mode, ``func`` and ``shift``.
+     - ``iwan_wpd_func_ss.sdc`` to ``iwan_wpd_shift_ff.sdc``
+     - Constraints of the routed block for each mode and corner, with nothing sourced (see Timing
+       views).
+   * - hashes
+     - ``SHA256SUMS``
+     - SHA-256 of every file above.
    * - sensor views
-     - ``tsense`` abstract (``views/tsense.lef``), Liberty at three corners
-       (``views/tsense_ss.lib``, ``views/tsense_tt.lib``, ``views/tsense_ff.lib``) and simulation
-       model (``views/tsense_model.sv``).
+     - ``views/tsense.lef``, ``views/tsense_ss.lib``, ``views/tsense_tt.lib``, ``views/tsense_ff.lib``,
+       ``views/tsense_model.sv``
+     - Abstract, Liberty at three corners and simulation model of ``tsense``.
 
 The SRAM views are typical only, so every timing figure of the block that passes through a macro is
 an estimate, derated by 10% at sign-off.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written by the layout tool in a session that loads its own corner alone, from the
+functional constraints of that corner without the port drivers. With several corners loaded, every
+view would get the slow corner's clock-to-output, and a driving cell on the clock port would be
+counted into every arc. The arcs of a view (clock-to-output and input-to-output) carry no derate,
+while its setup and hold checks already hold the block's derates. At the top, derate the view's arcs
+by 5% like every other cell, and leave its checks as they are.
+
+The block's own constraints count each port budget from the mean clock arrival at the registers, which
+a helper of the sign-off command finds on the routed block. The hand-off constraints carry the numbers
+instead: each budget stands against the clock at its port, as the budget plus the mean arrival for an
+input and the budget less the mean arrival for an output. The mean arrival differs by corner, so each
+mode has one file for each corner.
+
+.. list-table:: Mean clock arrival at the registers of the final layout (2e11e14)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - ``clk``
+     - ``aclk``
+   * - SS
+     - 395.43 ps
+     - 380.38 ps
+   * - TT
+     - 279.98 ps
+     - 265.20 ps
+   * - FF
+     - 215.27 ps
+     - 197.97 ps
+
+The hand-off constraints declare ``aclk`` at its port as a 1,904 ps clock that rises with ``clk``,
+because the divider lies outside the block and a generated clock at the port has no path from its
+master, which the open timer reports. On the final layout at SS both declarations gave the same
+slack on all 523 setup and hold checks of ``aclk`` register inputs and on all 202 checks of registers
+that a path between the two clocks reaches.
+
+``make views-check`` times each view alone in the open timer and the flat routed layout (its DEF and
+the corner's SPEF, with the constraints the view was written from) under the same conditions: an
+ideal clock edge at the clock port, no input slew, 10 fF on every output, no clock uncertainty and
+every port at delay 0 against its clock. It compares the setup and hold slack at inputs and the late
+and early arrival at outputs for every scalar port and the lowest, middle and highest bit of every
+bus of each interface (181 ports), and the slack of every input-to-output path, 370 checks in all at
+each corner. The flat run holds ``scan_en`` at 0 on the flops' scan enables rather than at the port,
+because the open timer passes no rising edge through a clock gate whose enable is held at 1, which
+would leave the always-on groups unclocked.
+
+The view is the layout tool's timing of the block, while sign-off times the flat block in the open
+timer, and the two differ by a few picoseconds, mostly on gates whose delay depends on the state of
+their other inputs. The flow already allows for that gap: its setup repair aims 20 ps above zero and
+the hold repair on the routed layout 8 ps, because sign-off can read the block worse by that much.
+A view may therefore read better than flat timing by at most those margins, 20 ps on setup checks and
+late arrivals and 8 ps on hold checks and early arrivals, or the top's own repair would no longer
+cover it. A view that reads worse costs the chip margin but causes no failure. It may read worse by
+up to the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a view of the
+wrong corner, which read 17 to 83 ps off on the check's test case.
+
+.. list-table:: Timing views against flat timing of the final layout (2e11e14), ``make views-check``
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - corner
+     - better on setup and late arrival (limit 20 ps)
+     - better on hold and early arrival (limit 8 ps)
+     - worse (limit 30 ps)
+   * - SS
+     - 5.87 ps, ``axi_awvalid`` to ``axi_wready``
+     - 5.34 ps, ``axi_wvalid`` to ``axi_wready``
+     - 15.32 ps, hold at ``core1_dsp_ready``
+   * - TT
+     - 4.14 ps, ``axi_awvalid`` to ``axi_wready``
+     - 3.96 ps, ``axi_wvalid`` to ``axi_wready``
+     - 11.27 ps, hold at ``core1_dsp_ready``
+   * - FF
+     - 3.06 ps, ``axi_awvalid`` to ``axi_wready``
+     - 3.36 ps, ``axi_wvalid`` to ``axi_wready``
+     - 6.97 ps, hold at ``axi_arvalid``
+
+Every view holds the same input-to-output arcs as the flat block, from ``axi_awvalid`` and
+``axi_wvalid`` to ``axi_awready`` and ``axi_wready`` (see Pins). Test mode opens 24 more, through the
+reset bypass from ``rst_n`` to the handshake outputs of the rasterizer, core and blend ports and from
+``aresetn`` to those of the AXI port. The views describe functional mode, where ``test_mode`` holds
+them off, so they leave them out. Time test mode from the netlist and the shift-mode constraints.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Results of ``make views-check`` on the final layout (2e11e14)
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - target
+     - what it checks
+     - result
+   * - ``views-abstract``
+     - Outline against the routed die, every signal pin on its planned edge and layers with each
+       interface's pin count, the core links in order, the supply pins, and obstructions on M1 to M7
+       over the outline and over the sensor.
+     - 20 of 20 items pass
+   * - ``views-timing``
+     - Each timing view against flat timing of its corner, as above.
+     - pass at SS, TT and FF
+   * - ``views-netlist``
+     - No physical-only cell, and the testbench runs ``test=latency`` and ``test=workload`` on the
+       netlist in the four-state simulator with the kit's cell models.
+     - both runs pass: 7 cycles of latency, 2.000 quads per cycle in and out
+   * - ``views-constraints``
+     - Each mode and corner: nothing sourced, no helper, every port delay a number, and no warning
+       or unmatched object while the routed netlist is read and timed in openroad.
+     - all six files pass
+   * - ``views-parasitics``
+     - Each corner's SPEF reads without a warning and annotates every net of the netlist that has a
+       load.
+     - 116,656 of 116,722 nets; the other 66 are unused carry outputs of adder cells, with no load
+       and no wire
+   * - ``views-gds``
+     - The GDS has the same SHA-256 as the layout's, and the sign-off run that read that file after
+       it was written passed DRC and LVS.
+     - pass, SHA-256 5eb781a1cbc24e38...
 
 Pins
 ----

@@ -45,6 +45,7 @@ $(addprefix views-,$(VIEWS_CORNERS)): views-%: views-folder
 
 # Checks of the views against the routed layout; every check runs, and the target fails if any failed
 VIEWS_CHECKS  := views-abstract views-timing views-netlist views-constraints views-parasitics views-gds
+# The GDS is judged by the report of the whole sign-off run that make signoff makes before these checks
 VIEWS_REPORT  ?= $(abspath $(SIGNOFF_OUT)/iwan_wpd/report.json)
 EACH_CORNER    = status=0; $(foreach corner,$(VIEWS_CORNERS),$(call $(1),$(corner)) || status=1;) exit $$status
 .PHONY: views-check $(VIEWS_CHECKS)

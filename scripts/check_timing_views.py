@@ -12,7 +12,7 @@ import design_files as files
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 INTERFACES = ["ras_"] + [f"core{k}_" for k in range(8)] + ["blend_", "axi_", "scan_"]
-# Limits on the view minus flat slack, in ps, as derived in the integration notes' timing views section
+# Limits on the view minus flat slack in ps, derived in Iwan-WPD integration notes, Timing views
 LATE_BETTER_PS = 20.0
 EARLY_BETTER_PS = 8.0
 WORSE_PS = 30.0
