@@ -36,7 +36,6 @@ proc ::handoff::commands {text} {
 proc ::handoff::resolve {comment command mode} {
     variable means
     variable periods
-    set lines {}
     set body [string trim $command]
 
     # Branch by mode
@@ -156,9 +155,9 @@ proc ::handoff::write {source target mode corner arrivals {drivers 1}} {
     set handle [open $target w]
     puts $handle "# Iwan-WPD constraints, mode $mode, corner $corner"
     puts $handle ""
-    puts $handle "# Written by flow/views_sdc.tcl from constraints/flow.sdc on the routed block. Port budgets count from"
-    puts $handle "# the mean clock arrival at the registers, which is $summary at this corner,"
-    puts $handle "# so each stands here as a number against the clock at its port."
+    puts $handle "# Written by flow/views_sdc.tcl from constraints/flow.sdc on the routed block. Port budgets count"
+    puts $handle "# from the mean clock arrival at the registers, here $summary,"
+    puts $handle "# so each stands as a number against the clock at its port."
     puts $handle ""
     puts $handle $body
     close $handle
@@ -181,11 +180,14 @@ set ::clock_tree_built 1
 source $constraints
 set_propagated_clock [all_clocks]
 set handle [open $constraints]
-set clocks [lsort -unique [regexp -all -inline -- {at_mean_arrival\s+\w+} [read $handle]]]
+set clocks [regexp -all -inline -- {at_mean_arrival\s+\w+} [read $handle]]
 close $handle
 set arrivals {}
 foreach item $clocks {
     set clock [lindex $item 1]
+    if {[dict exists $arrivals $clock]} {
+        continue
+    }
     set arrival [mean_clock_arrival $clock]
     if {$arrival <= 0} {
         error "no clock tree arrival for $clock at $corner"
