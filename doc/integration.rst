@@ -107,12 +107,14 @@ because the open timer passes no rising edge through a clock gate whose enable i
 would leave the always-on groups unclocked.
 
 The view is the layout tool's timing of the block, while sign-off times the flat block in the open
-timer, and the two differ by a few picoseconds, mostly on gates whose delay depends on the state of
-their other inputs. The flow already allows for that gap: its setup repair aims 20 ps above zero and
-the hold repair on the routed layout 8 ps, because sign-off can read the block worse by that much.
-A view may therefore read better than flat timing by at most those margins, 20 ps on setup checks and
-late arrivals and 8 ps on hold checks and early arrivals, or the top's own repair would no longer
-cover it. A view that reads worse costs the chip margin but causes no failure. It may read worse by
+timer. The two timers differ by a few picoseconds. On the largest difference found (hold at
+``core1_dsp_ready`` at SS) the view equals the layout tool's own flat timing, and the gap lies in two
+AND-OR gates whose delay depends on the state of their other inputs. The flow already allows for such
+a gap: its setup repair aims 20 ps above zero and the hold repair on the routed layout 8 ps, the
+latter because sign-off has read hold a few picoseconds worse than the layout tool. A view may
+therefore read better than flat timing by at most those margins, 20 ps on setup checks and late
+arrivals and 8 ps on hold checks and early arrivals, or the top's own repair would no longer cover
+it. A view that reads worse costs the chip margin but causes no failure. It may read worse by
 up to the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a view of the
 wrong corner, which read 17 to 83 ps off on the check's test case.
 
