@@ -11,50 +11,177 @@ and the design in Iwan-WPD specification. Every figure here comes from the final
 Views
 -----
 
-``make final`` builds the block from synthesis to GDS and writes the hand-off views into
-``build/flow/views``. ``make views`` writes them again from the routed layout.
+``make views`` builds every view of the routed block into ``build/flow/views``. ``make final`` runs it
+after the layout, and from a clean checkout you can point it at a routed layout folder with
+``VIEWS_RESULTS``, which it only reads. ``make views-check`` checks the views against that layout, and
+``make signoff`` runs those checks with the project's other own checks.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 30 56
 
    * - view
-     - file
+     - files
      - content
    * - GDS
      - ``iwan_wpd.gds``
-     - The routed block with its standard cells merged. The 40 SRAM macros and the sensor are
-       cell references without layout, so you merge their own layouts at chip level.
-   * - DEF
-     - ``iwan_wpd.def``
-     - The routed block.
+     - The routed block with the SRAM macros merged, the same file that passed DRC and LVS in the
+       sign-off run. The sensor ``tsense`` is a cell reference whose layout comes with the sensor's
+       own views.
    * - LEF
      - ``iwan_wpd.lef``
-     - Abstract of the block: outline, pins, and obstructions on every layer that the block uses.
+     - Abstract of the block: outline, signal pins on their planned edges and layers, the supply pins
+       ``VDD``, ``VSS`` and ``VDDTS``, and obstructions on M1 to M9 over the whole block.
    * - Liberty
-     - ``iwan_wpd_slow.lib``, ``iwan_wpd_fast.lib``
-     - Timing models at the slow (SS) and the fast (FF) corner in mode ``func``, each written in a
-       session of its own from the routed layout and its extracted parasitics.
+     - ``iwan_wpd_ss.lib``, ``iwan_wpd_tt.lib``, ``iwan_wpd_ff.lib``
+     - Timing view of the block at SS, TT and FF (see Timing views).
    * - netlist
      - ``iwan_wpd.v``
-     - The routed netlist with the scan chains stitched, without tap, fill and decap cells.
+     - Verilog netlist of the routed block without tap, fill and decap cells, scan chains stitched.
    * - SPEF
-     - ``iwan_wpd_slow.spef``, ``iwan_wpd_fast.spef``
-     - The extracted parasitics of the routed block, one copy for each Liberty view.
+     - ``iwan_wpd_ss.spef``, ``iwan_wpd_tt.spef``, ``iwan_wpd_ff.spef``
+     - Parasitics of the routed block for each corner. ASAP7 has one set of extraction rules, so the
+       three files hold the same parasitics.
    * - SDC
-     - ``iwan_wpd.sdc``
-     - The constraints of mode ``func``. Mode ``shift`` is ``constraints/shift.sdc`` in the
-       repository.
-   * - sensor
-     - ``views/tsense.lef``, ``views/tsense_ss.lib``, ``views/tsense_tt.lib``,
-       ``views/tsense_ff.lib``, ``views/tsense_model.sv``
-     - Abstract, Liberty at three corners and simulation model of the sensor black box, in the
-       repository. ``make sensor-views-check`` holds them to Iwan-WPD interface, Thermal sensor.
+     - ``iwan_wpd_func_ss.sdc`` to ``iwan_wpd_shift_ff.sdc``
+     - Constraints of the routed block for each mode and corner, with nothing sourced (see Timing
+       views).
+   * - hashes
+     - ``SHA256SUMS``
+     - SHA-256 of every file above.
+   * - sensor views
+     - ``views/tsense.lef``, ``views/tsense_ss.lib``, ``views/tsense_tt.lib``, ``views/tsense_ff.lib``,
+       ``views/tsense_model.sv``
+     - Abstract, Liberty at three corners and simulation model of ``tsense``, in the repository.
+       ``make sensor-views-check`` holds them to Iwan-WPD interface, Thermal sensor.
 
 Timing views
 ------------
 
 This section gives how closely the block's Liberty views follow its sign-off timing at the ports.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written by the layout tool in a session that loads its own corner alone, from the
+functional constraints of that corner without the port drivers. With several corners loaded, every
+view would get the slow corner's clock-to-output, and a driving cell on the clock port would be
+counted into every arc. The arcs of a view (clock-to-output and input-to-output) carry no derate,
+while its setup and hold checks already hold the block's derates. At the top, derate the view's arcs
+by 5% like every other cell, and leave its checks as they are.
+
+The block's own constraints count each port budget from the mean clock arrival at the registers, which
+a helper of the sign-off command finds on the routed block. The hand-off constraints carry the numbers
+instead: each budget stands against the clock at its port, as the budget plus the mean arrival for an
+input and the budget less the mean arrival for an output. The mean arrival differs by corner, so each
+mode has one file for each corner.
+
+.. list-table:: Mean clock arrival at the registers of the final layout (2e11e14)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - ``clk``
+     - ``aclk``
+   * - SS
+     - 395.43 ps
+     - 380.38 ps
+   * - TT
+     - 279.98 ps
+     - 265.20 ps
+   * - FF
+     - 215.27 ps
+     - 197.97 ps
+
+The hand-off constraints declare ``aclk`` at its port as a 1,904 ps clock that rises with ``clk``,
+because the divider lies outside the block and a generated clock at the port has no path from its
+master, which the open timer reports. On the final layout at SS both declarations gave the same
+slack on all 523 setup and hold checks of ``aclk`` register inputs and on all 202 checks of registers
+that a path between the two clocks reaches.
+
+``make views-check`` times each view alone in the open timer and the flat routed layout (its DEF and
+the corner's SPEF, with the constraints the view was written from) under the same conditions: an
+ideal clock edge at the clock port, no input slew, 10 fF on every output, no clock uncertainty and
+every port at delay 0 against its clock. It compares the setup and hold slack at inputs and the late
+and early arrival at outputs for every scalar port and the lowest, middle and highest bit of every
+bus of each interface (181 ports), and the slack of every input-to-output path, 370 checks in all at
+each corner. The flat run holds ``scan_en`` at 0 on the flops' scan enables rather than at the port,
+because the open timer passes no rising edge through a clock gate whose enable is held at 1, which
+would leave the always-on groups unclocked.
+
+The view is the layout tool's timing of the block, while sign-off times the flat block in the open
+timer. The two timers differ by a few picoseconds. On the largest difference found (hold at
+``core1_dsp_ready`` at SS) the view equals the layout tool's own flat timing, and the gap lies in two
+AND-OR gates whose delay depends on the state of their other inputs. The flow already allows for such
+a gap: its setup repair aims 20 ps above zero and the hold repair on the routed layout 8 ps, the
+latter because sign-off has read hold a few picoseconds worse than the layout tool. A view may
+therefore read better than flat timing by at most those margins, 20 ps on setup checks and late
+arrivals and 8 ps on hold checks and early arrivals, or the top's own repair would no longer cover
+it. A view that reads worse costs the chip margin but causes no failure. It may read worse by
+up to the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a view of the
+wrong corner, which read 17 to 83 ps off on the check's test case.
+
+.. list-table:: Timing views against flat timing of the final layout (2e11e14), ``make views-check``
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - corner
+     - better on setup and late arrival (limit 20 ps)
+     - better on hold and early arrival (limit 8 ps)
+     - worse (limit 30 ps)
+   * - SS
+     - 5.87 ps, ``axi_awvalid`` to ``axi_wready``
+     - 5.34 ps, ``axi_wvalid`` to ``axi_wready``
+     - 15.32 ps, hold at ``core1_dsp_ready``
+   * - TT
+     - 4.14 ps, ``axi_awvalid`` to ``axi_wready``
+     - 3.96 ps, ``axi_wvalid`` to ``axi_wready``
+     - 11.27 ps, hold at ``core1_dsp_ready``
+   * - FF
+     - 3.06 ps, ``axi_awvalid`` to ``axi_wready``
+     - 3.36 ps, ``axi_wvalid`` to ``axi_wready``
+     - 6.97 ps, hold at ``axi_arvalid``
+
+Every view holds the same input-to-output arcs as the flat block, from ``axi_awvalid`` and
+``axi_wvalid`` to ``axi_awready`` and ``axi_wready`` (see Pins). Test mode opens no other, because
+the reset synchronizers keep their first stage there. The views describe functional mode. Time test
+mode from the netlist and the shift-mode constraints.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Results of ``make views-check`` on the final layout (2e11e14)
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - target
+     - what it checks
+     - result
+   * - ``views-abstract``
+     - Outline against the routed die, every signal pin on its planned edge and layers with each
+       interface's pin count, the core links in order, the supply pins, and obstructions on M1 to M7
+       over the outline and over the sensor.
+     - 20 of 20 items pass
+   * - ``views-timing``
+     - Each timing view against flat timing of its corner, as above.
+     - pass at SS, TT and FF
+   * - ``views-netlist``
+     - No physical-only cell, and the testbench runs ``test=latency`` and ``test=workload`` on the
+       netlist in the four-state simulator with the kit's cell models.
+     - both runs pass: 7 cycles of latency, 2.000 quads per cycle in and out
+   * - ``views-constraints``
+     - Each mode and corner: nothing sourced, no helper, every port delay a number, and no warning
+       or unmatched object while the routed netlist is read and timed in openroad.
+     - all six files pass
+   * - ``views-parasitics``
+     - Each corner's SPEF reads without a warning and annotates every net of the netlist that has a
+       load.
+     - 116,656 of 116,722 nets; the other 66 are unused carry outputs of adder cells, with no load
+       and no wire
+   * - ``views-gds``
+     - The GDS has the same SHA-256 as the layout's, and the sign-off run that read that file after
+       it was written passed DRC and LVS.
+     - pass, SHA-256 5eb781a1cbc24e38...
 
 Pins
 ----
