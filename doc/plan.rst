@@ -1148,8 +1148,9 @@ the starting utilization rises from 56.1% to 56.7%.
        results.
      - The lookup's address came through the grant, so the wait-time recheck (DR14) ran from
        ``bus_reused`` through the request, the grant and a 512-to-1 select into ``entry_stale``. It
-       met timing by a few ps and missed by 54 ps at SS when every slice moved by 0.04 um in a trial
-       layout.
+       missed by 54 ps at SS in a trial layout in which every slice moved by 0.04 um. In the layout
+       after the change the worst path into ``entry_stale`` has +90.7 ps at SS, and the one from
+       ``bus_reused`` +227.0 ps (run record Layout after the freeze changes).
    * - ``rst_sync``
      - In test mode the reset is taken from the synchronizer's first stage instead of the pin.
      - The bypass made a combinational path from ``rst_n`` to every handshake output in test mode,
