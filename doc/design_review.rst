@@ -258,3 +258,23 @@ always-on gates enabled by ``~scan_en``.
        links.
      - Bench run ``test=workload`` (eight cores). No run with fewer enabled cores measures the
        rate.
+   * - DR21
+     - In test mode the reset synchronizers passed ``rst_n`` straight to the reset nets, and every
+       handshake output is gated by the reset, so ``rst_n`` reached ``core7_ret_ready`` across the
+       die through logic alone. A trial layout missed that path's bound by 107 ps.
+     - minor
+     - Test mode takes each reset from its synchronizer's first stage, so the outputs close one
+       edge after the pin is sampled and no input reaches an output without a register. Iwan-WPD
+       interface, Resets, gives the edges.
+     - Bench run ``test=resets`` checks every handshake output in test-mode resets at the stated
+       edge. The hand-off views' check finds no input-to-output arc that only test mode opens.
+   * - DR22
+     - The return check's recheck into a bank's ``entry_stale`` looked up the ready bit by the row
+       that the grant selected, so the 512-to-1 select waited for the request and the grant. A trial
+       layout in which every slice moved by 0.04 um missed that path by 54 ps at SS.
+     - minor
+     - Each bank looks up the ready bit of every bus from the bus register, and the grant selects
+       among the four results. This costs twelve more 512-to-1 selects (about 3,800 cells).
+     - Setup slack of the path in the layout after the change: +90.7 ps at SS. The bench runs
+       ``test=tag_errors`` and ``test=late_return`` pass, and the routed netlist is proved equal to
+       the RTL.
