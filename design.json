@@ -75,7 +75,7 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=tag_errors",
       "+test=partial",
-      "+test=late_return"
+      "+test=idle"
     ],
     "timescale": "1ns/1ps"
   },
