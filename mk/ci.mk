@@ -49,13 +49,14 @@ signoff: final
 	signoff run $(CONFIG) -j 4 --out $(SIGNOFF_OUT)/iwan_wpd
 	$(MAKE) --no-print-directory signoff-own
 
-# Standard-cell power of the workload's idle window
+# Standard-cell power of the idle run, and of the idle window at the end of the workload
 idle-power:
-	signoff run $(CONFIG) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns -j 4 --out $(SIGNOFF_OUT)/idle
+	signoff run $(CONFIG) --only power -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns -j 4 --out $(SIGNOFF_OUT)/idle
+	signoff run $(CONFIG) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns -j 4 --out $(SIGNOFF_OUT)/idle_window
 
 # Targets that the sign-off command does not measure
 signoff-own: idle-power
-	$(PYTHON) scripts/idle_ratio.py --idle $(SIGNOFF_OUT)/idle/report.json --workload $(SIGNOFF_OUT)/iwan_wpd/report.json
+	$(PYTHON) scripts/idle_ratio.py --idle $(SIGNOFF_OUT)/idle/report.json --workload $(SIGNOFF_OUT)/iwan_wpd/report.json --window $(SIGNOFF_OUT)/idle_window/report.json
 	$(PYTHON) scripts/check_slvt.py $(ROUTED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk --synth $(SYNTH_NETLIST) --routed $(ROUTED_DEF) --pending signoff/pending
 	DROP_DEF=$(ROUTED_DEF) DROP_SOURCE="$(SENSOR_BUMPS)" DROP_WORK=$(BUILD)/checks/vddts openroad -exit scripts/vddts_drop.tcl

@@ -7,6 +7,7 @@ patience = 12
 
 [vars]
 results = "build/flow/results/asap7/iwan_wpd/base"
+power_run = "test=workload"
 power_from = "busy_start_ns"
 power_to = "busy_end_ns"
 
@@ -123,9 +124,10 @@ reason = "the AXI reset is an asynchronous pin whose assertion and release are b
 committed = "signoff/iwan_wpd.sources.toml"
 built = "$results/power_sources.toml"
 
-# Full-load power over the sustained workload's busy window; the idle ratio repeats the power check
-# over the idle window of the same run (-D power_from=idle_start_ns -D power_to=idle_end_ns)
+# Full-load power over the sustained workload's busy window. The idle ratio repeats the power check
+# on the idle run (-D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns), and
+# over the idle window at the end of the workload
 [power]
-workload = "test=workload"
+workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"

@@ -123,3 +123,27 @@ def test_signoff_report_without_power_cannot_run():
     code, output = run_script("idle_ratio.py", "--idle", case("power", "signoff_idle_unannotated.json"),
                               "--workload", case("power", "signoff_busy.json"))
     assert code == 2
+
+
+def test_signoff_workload_idle_window_is_a_second_figure():
+    code, output = run_script("idle_ratio.py", "--idle", case("power", "signoff_idle_gated.json"),
+                              "--window", case("power", "signoff_window_gated.json"),
+                              "--workload", case("power", "signoff_busy.json"))
+    assert code == 0
+    assert "PASS         idle ratio" in output
+    assert "PASS         idle window ratio" in output
+
+
+def test_signoff_ungated_workload_idle_window_misses():
+    code, output = run_script("idle_ratio.py", "--idle", case("power", "signoff_idle_gated.json"),
+                              "--window", case("power", "signoff_window_ungated.json"),
+                              "--workload", case("power", "signoff_busy.json"))
+    assert code == 1
+    assert "MISS         idle window ratio" in output
+
+
+def test_idle_report_of_another_run_cannot_run():
+    code, output = run_script("idle_ratio.py", "--idle", case("power", "signoff_window_gated.json"),
+                              "--workload", case("power", "signoff_busy.json"))
+    assert code == 2
+    assert "ran on test=workload, expected test=idle" in output
