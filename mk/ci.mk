@@ -57,6 +57,7 @@ idle-power:
 # Targets that the sign-off command does not measure
 signoff-own: idle-power
 	$(PYTHON) scripts/idle_ratio.py --idle $(SIGNOFF_OUT)/idle/report.json --workload $(SIGNOFF_OUT)/iwan_wpd/report.json --window $(SIGNOFF_OUT)/idle_window/report.json
+	$(PYTHON) scripts/gate_idle.py --work $(BUILD)/checks/gates --threads 4
 	$(PYTHON) scripts/check_slvt.py $(ROUTED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk --synth $(SYNTH_NETLIST) --routed $(ROUTED_DEF) --pending signoff/pending
 	DROP_DEF=$(ROUTED_DEF) DROP_SOURCE="$(SENSOR_BUMPS)" DROP_WORK=$(BUILD)/checks/vddts openroad -exit scripts/vddts_drop.tcl
