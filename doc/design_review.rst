@@ -177,7 +177,8 @@ always-on gates enabled by ``~scan_en``.
        can see it, with the reclaim pointer already past the old allocation, so this check fails
        first.
      - Assertion in the reorder buffer that a return that a bank takes for a not-ready entry
-       carries the wrap of that entry's current allocation. Bench run ``test=late_return``: an old
+       carries the wrap of that entry's current allocation. Bench run ``test=tag_errors``, in its
+       late-return part (also selectable alone as ``test=late_return``): an old
        return offered from 10 cycles before to 10 cycles after its entry is allocated again, while
        held returns keep its bank's write queue full, is dropped and counted, and the new quad keeps
        its own color. That run also passes on the RTL before the fix, so it does not reach the

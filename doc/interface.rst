@@ -358,11 +358,16 @@ A warp holds 1 to 8 quads that were taken consecutively at the rasterizer port, 
 b of a warp carries the warp's quads 2b (quad0, tag0) and 2b+1 (quad1, tag1), so a warp takes 1 to
 4 beats. Every beat but the final one carries two quads. The final beat has ``last`` high and has
 ``quad1_valid`` low when the warp holds an odd number of quads. Fields of an absent quad1 are zero
-(bits [191:96] of ``quad`` and [31:16] of ``tag``). While ``core{k}_dsp_valid`` is low, the other
-dispatch outputs of core k are not specified. The beats of one warp appear on one link in order,
-and a link never interleaves two warps. As a consequence, a core that holds ``dsp_ready`` low in
-the middle of a warp of three or four beats can stop the dispatch to every other core for as long
-as it stalls (Packing and dispatch).
+(bits [191:96] of ``quad`` and [31:16] of ``tag``). The beats of one warp appear on one link in
+order, and a link never interleaves two warps. As a consequence, a core that holds ``dsp_ready``
+low in the middle of a warp of three or four beats can stop the dispatch to every other core for as
+long as it stalls (Packing and dispatch).
+
+A core may use ``last``, ``quad1_valid``, ``quad`` and ``tag`` only in a cycle in which
+``core{k}_dsp_valid`` is high. While it is low, their values are not specified: they can hold the
+last beat taken, a beat from before a core reset, or any other value, and they can change in any
+cycle. ``quad1_valid`` is never unknown once the core reset has taken effect, like every valid
+output of the block, but its value carries no meaning while ``dsp_valid`` is low.
 
 Return beat
 ~~~~~~~~~~~

@@ -544,10 +544,23 @@ enable on ``scan_en``) at the first level of the tree. The gates are instantiate
 
 A gate's enable must be high in every cycle in which any register behind it must change, including
 the cycle that follows an input event. Every gate but the two always-on gates has the core reset
-ORed into its enable, so the synchronous resets reach their registers. When the block is idle only
-the two always-on groups, the tree above the gates and ``sens_clk`` toggle. The idle power of the
-standard cells is estimated at 6 to 8% of full load, against a limit of 15%. The idle run measures
-it.
+ORed into its enable, so the synchronous resets reach their registers.
+
+A gate's enable must also fall once its group has nothing left to do, because the idle power rests
+on it. A group is idle when its registers hold no quad, beat, return, queued write, position word,
+running timer or pending event, and none of the inputs in the table above asks for it. Its enable
+must then be low within 4 cycles. The return gate needs the most of them, 2, because
+``ret_awake`` and the crossbar's busy flag are flops. When the block holds no quad, no port offers
+a transfer or a credit pulse and no register write is in progress, every functional gate is
+therefore closed within 4 cycles, and only the two always-on groups, the tree above the gates and
+``sens_clk`` toggle.
+
+The idle power of the standard cells is estimated at 6 to 8% of full load, against a limit of 15%.
+Bench run ``test=idle`` measures it, in a window that starts 200 cycles after its last register
+write, far beyond the 4 cycles. The enables are not ports, so the bench does not see them. The
+project's gate check (``scripts/gate_idle.py``) binds a monitor to the block, runs the idle run and
+the workload, both of which drain before their ports fall quiet, and fails when a functional
+enable stays high for more than 4 cycles after the last port activity other than a register read.
 
 Floorplan
 ---------
@@ -1065,38 +1078,46 @@ runs, under 40 s together:
    * - ``test=workload``
      - Sustained workload with cores of fixed but different latencies and tiles of odd and even
        sizes. Prints ``FIGURE in_quads_per_cycle`` and ``FIGURE out_quads_per_cycle`` and gives the
-       activity for power, then an idle window for the idle ratio.
+       activity for power, then an idle window after the drain, a second figure for the idle ratio.
+   * - ``test=workload_ooo``
+     - Sustained workload whose cores return the quads of a warp out of order (Iwan-WPD design
+       review, DR15), with every input pair starting at an odd entry. Prints
+       ``FIGURE ooo_in_quads_per_cycle`` and ``FIGURE ooo_out_quads_per_cycle``. In both sustained
+       runs the rasterizer port must take two quads in every cycle from the end of the warm-up on.
    * - ``test=latency``
      - Single returns with no contention. Prints ``FIGURE retire_latency_cycles``.
    * - ``test=stalls``
-     - Random latencies and back-pressure on every link.
+     - Random latencies and back-pressure on every link, at two seeds.
    * - ``test=tiles``
      - Tile boundaries, slot and ring exhaustion, a repeated tile id, returns in order one a cycle at
        the head, head+1 and head+2 ready before the head, and one ready quad in one slot with two
        ready entries in another, so that lane 1 serves the second slot.
    * - ``test=credits_throttle``
-     - Credit counts and pulses, the core choice and the throttle rate.
+     - Credit counts and pulses, the core choice and the throttle rate, one core stalled while the
+       others take warps, and a stall in the middle of a four-beat warp (DR17).
    * - ``test=csr``
      - Register access, strobes, SLVERR cases and simultaneous accesses.
    * - ``test=resets``
      - Each reset alone and both together in mid-traffic, at their minimum lengths, from a random
        start, and an access in the first cycle after each reset ends.
    * - ``test=tag_errors``
-     - Single and double tag errors, withheld returns, head timeouts and a late return after a wrap.
+     - Single and double tag errors, withheld returns, head timeouts, a late return after a wrap,
+       a return swept across its head timeout, and head timeouts of one cycle that read a position
+       word still in its queue, on each position macro. Then a late return that waits in its bus
+       register while its entry is allocated again (DR14), which also runs alone as
+       ``test=late_return``.
    * - ``test=partial``
      - Partial warps and the flush timeout.
-
-Three runs are planned and not yet part of the testbench: ``test=workload_ooo``, a sustained
-workload whose cores return the quads of a warp out of order (Iwan-WPD design review, DR15), a
-dispatch stall run with one core stalled while the others take warps, and a stall in the middle of
-a four-beat warp (DR17), and a directed late-return run, with a return waiting in its bus register
-while its entry is allocated again and a return meeting a head timeout while blend stalls (DR14,
-DR16).
+   * - ``test=idle``
+     - The registers written as for the workload, then no traffic. Prints ``FIGURE idle_start_ns``
+       and ``FIGURE idle_end_ns`` around a window of 4,000 cycles that starts 200 cycles after the
+       last register write, whose power gives the idle ratio.
 
 The project's own scripts cover what the sign-off command does not measure: the scan shift through
 every chain, a four-state simulation in which no control output is unknown after reset, the
-floorplan and scan targets, the idle ratio, the SLVT share, the drop on ``VDDTS`` and the sensor's
-keep-out. The review findings and the tests that cover them are listed in Iwan-WPD design review.
+closing of the clock gates, the floorplan and scan targets, the idle ratio, the SLVT share, the drop
+on ``VDDTS`` and the sensor's keep-out. The review findings and the tests that cover them are listed
+in Iwan-WPD design review.
 
 RTL freeze
 ----------
