@@ -106,10 +106,15 @@ set_output_delay {*}$csr_clock -min 0 [get_ports {scan_out[15]}]
 # Resets
 # rst_n and aresetn are asynchronous to their clocks and enter two-flop synchronizers, of which test mode takes
 # the first stage alone. Each is bounded to one period of its clock from the pin, and hold is dropped as no edge relation exists.
-set_input_delay 0 -clock clk [get_ports rst_n]
+# The input delays give each pin the budget of its neighbours on the west edge (rasterizer, AXI) from the mean clock
+# arrival, which a reset driven from a register of the chip's reset controller will use; a delay at the clock pin
+# would read 400 ps below the registers' clock.
+set_input_delay {*}$core_clock -max 380 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay 0 -clock aclk [get_ports aresetn]
+set_input_delay {*}$csr_clock -max 760 [get_ports aresetn]
+set_input_delay {*}$csr_clock -min 0 [get_ports aresetn]
 set_max_delay 1904 -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
 

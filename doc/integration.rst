@@ -371,14 +371,16 @@ constraints are no easier than these budgets.
      - Static.
    * - ``rst_n``
      - ``clk``
-     - 952 from the pin
-     - 952 from the pin
-     - Asynchronous, bounded as a maximum delay, with no hold check.
+     - 380
+     - 380
+     - Asynchronous. The path from the pin is also bounded to 952 ps as a maximum delay, with no
+       hold check.
    * - ``aresetn``
      - ``aclk``
-     - 1,904 from the pin
-     - 1,904 from the pin
-     - Asynchronous, bounded as a maximum delay, with no hold check.
+     - 760
+     - 760
+     - Asynchronous. The path from the pin is also bounded to 1,904 ps as a maximum delay, with no
+       hold check.
    * - ``clk``, ``aclk``, ``sens_clk``
      -
      -

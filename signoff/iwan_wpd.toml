@@ -51,11 +51,26 @@ output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Clock, reset and test inputs carry no data budget; only their driver is bound
+# Clock and test inputs carry no data budget; only their driver is bound
 [[timing.port]]
-name = ["clk", "aclk", "sens_clk", "rst_n", "aresetn", "scan_en", "test_mode"]
+name = ["clk", "aclk", "sens_clk", "scan_en", "test_mode"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The resets get the budgets of their neighbours on the west edge, under their one-period bounds
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["aresetn"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.760]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
