@@ -57,10 +57,9 @@ Cause and fix of the sdc miss
 
 The reset pins had their input delays at the clock pin (``set_input_delay 0 -clock clk``), with
 only the one-period maximum delay to bound them. Restated against the mean clock arrival at the
-registers, ``rst_n`` read -0.4 ns, and a zero budget counts as none. In mode func the reset paths
-are covered by their maximum delays alone, so the check passed there. In mode shift the first
-synchronizer stage is a scan flop whose data input the shift mode cuts, and the pins were judged as
-ports. The same miss stopped CI's early run on the placed design (``ci-early``, commit 2c702cf).
+registers, ``rst_n`` read -0.4 ns, and a zero budget counts as none. In mode func the check passed,
+which suggests that it judged the reset paths by their maximum delays alone there; why it judged the
+pins as ports in mode shift was not traced. The same miss stopped CI's early run on the placed design (``ci-early``, commit 2c702cf).
 
 The fix gives each reset pin the budget of its neighbours on the west edge from the mean clock
 arrival, 380 ps for ``rst_n`` on ``clk`` and 760 ps for ``aresetn`` on ``aclk``, under the unchanged
