@@ -2,8 +2,10 @@ Layout after the freeze changes
 ===============================
 
 Three RTL changes after the freeze (Iwan-WPD plan, Changes after the freeze) and a frozen outline
-gave a new layout, and a first sign-off subset on it showed the macro clock pins over the 60 ps
-clock slew limit at TT. A stronger macro clock buffer and a wide stub fixed that. Both layouts were
+gave a new layout, and the project's clock tree report showed the macro clock pins over the 60 ps
+that the sign-off allows a clock pin at TT. A stronger macro clock buffer and a wide stub fixed
+that. The sign-off's clocks check later turned out to judge the registers' clock pins only
+(Timing audit), where the worst was 31.4 ps. Both layouts were
 made with the flow at seven threads.
 
 Synthesis and outline
@@ -54,8 +56,8 @@ Macro clock slew
 
 A fakeram clock pin loads 25 fF and lies at the far end of the macro's channel edge, 41.7 um from the
 centre band where its buffer stands. With a BUFx4f and a plain wire, the clock pins of all 40 macros
-read 71 to 83 ps at TT (openroad with the sign-off run's TT parasitics), over the sign-off's 60 ps
-limit for ASAP7, while no register clock pin read over 34 ps. Each macro now has a BUFx12f, and its
+read 71 to 83 ps at TT (openroad with the sign-off run's TT parasitics), over the 60 ps that the
+sign-off allows a clock pin on ASAP7, while no register clock pin read over 34 ps. Each macro now has a BUFx12f, and its
 stub is routed under a rule of twice the width and spacing. The worst macro clock pin then reads
 55.4 ps at TT with the flow's parasitics, which gave 82.2 ps against the sign-off's 83.1 ps on the
 first layout.
