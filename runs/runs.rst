@@ -116,3 +116,43 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not routed
      - not recorded
      - Final layout
+   * - layout after the freeze changes
+     - 87035d2
+     - GDS, sign-off slack and electrical
+     - +9.0
+     - 0
+     - +11.4
+     - 315 (global route)
+     - 0
+     - 83,544 cells at synthesis
+     - Layout after the freeze changes
+   * - timing audit on that layout
+     - 87035d2
+     - sign-off sdc, constrained, exceptions, clocks (6,690 s)
+     - +9.0
+     - 0
+     - +11.4
+     - not judged
+     - not judged
+     - not recorded
+     - Timing audit
+   * - macro clock stubs
+     - 8a7b256
+     - GDS, sign-off slack and electrical
+     - +45.9
+     - 0
+     - +7.8
+     - 315 (global route)
+     - 0
+     - not recorded
+     - Layout after the freeze changes
+   * - CI from a fresh clone
+     - 2c702cf
+     - ``.ci/run``, 15 min 31 s wall with other runs on the machine
+     - flow: met
+     - 0
+     - met
+     - not judged
+     - 0
+     - not recorded
+     - Timing audit (its early run failed on the reset budgets)
