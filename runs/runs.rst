@@ -122,7 +122,7 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - +9.0
      - 0
      - +11.4
-     - 315 (global route)
+     - not recorded
      - 0
      - 83,544 cells at synthesis
      - Layout after the freeze changes
