@@ -48,7 +48,8 @@ on the RTL. The sign-off figures of this layout are in the run record of the fin
 Pictures
 --------
 
-The three pictures of this layout in ``runs/`` were drawn from its ``6_final.def`` by ``make pictures
+The three pictures in ``runs/`` are of the release layout (commit 919470a, the first pass's layout
+drawn the same way looked alike). They were drawn from its ``6_final.def`` by ``make pictures
 PICTURE_DEF=<layout folder>/6_final.def PICTURES=runs``, whose rule is in ``mk/pictures.mk``. An
 openroad session (``flow/picture.tcl``) lists the clock nets by clock-gate group and routes the placed
 cells afresh with the flow's global-route settings, and KLayout's Python module (``flow/picture.py``)
@@ -72,6 +73,7 @@ draws the pictures, each 1,000 pixels wide with its legend below the die.
        cells (1.14 um). Tracks blocked by a macro or the power grid count as filled, so the macro
        rows read 80 to 90% from their own obstructions.
 
-The fresh global route in openroad on the final placement left no overflow. It used 41.8% of M2,
-45.4% of M3, 46.2% of M4, 37.5% of M5, 35.4% of M6 and 17.9% of M7. It is not the flow's own global
+The fresh global route in openroad on the release placement left no overflow. It used 43.0% of M2,
+47.2% of M3, 47.0% of M4, 37.9% of M5, 35.6% of M6 and 19.2% of M7 (on the first pass's final
+placement 41.8%, 45.4%, 46.2%, 37.5%, 35.4% and 17.9%). It is not the flow's own global
 route, whose overflow the table of runs gives.
