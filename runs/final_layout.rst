@@ -48,8 +48,7 @@ on the RTL. The sign-off figures of this layout are in the run record of the fin
 Pictures
 --------
 
-The three pictures in ``runs/`` are of the release layout (commit 919470a, the first pass's layout
-drawn the same way looked alike). They were drawn from its ``6_final.def`` by ``make pictures
+The three pictures in ``runs/`` are of the release layout (commit 919470a). They were drawn from its ``6_final.def`` by ``make pictures
 PICTURE_DEF=<layout folder>/6_final.def PICTURES=runs``, whose rule is in ``mk/pictures.mk``. An
 openroad session (``flow/picture.tcl``) lists the clock nets by clock-gate group and routes the placed
 cells afresh with the flow's global-route settings, and KLayout's Python module (``flow/picture.py``)
