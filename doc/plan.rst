@@ -751,14 +751,15 @@ through one buffer. ``scan_en`` gets a buffer tree of its own.
 Measured trees
 ~~~~~~~~~~~~~~
 
-The table gives the trees of the final layout from the clock tree report (``make clock-report``),
+The table gives the trees of the release layout (commit 919470a) from the clock tree report
+(``make clock-report``),
 which times the routed layout with its parasitics in one session for each mode and corner. Insertion
 is the mean latency of a group's registers, midway between early and late arrival, skew is the
 spread between its earliest and latest register, and slew is the worst at any pin of its tree. The
-two modes give the same figures. The run and the macros' figures are recorded in Clock trees of the
-final layout.
+two modes give the same figures. The report's method and the first pass's figures are recorded in
+Clock trees of the final layout.
 
-.. list-table:: Clock trees of the final layout (ps)
+.. list-table:: Clock trees of the release layout (ps)
    :header-rows: 1
    :widths: 26 10 8 12 10 12 10 12
 
@@ -773,121 +774,123 @@ final layout.
    * - ``clk``, ``g_cg_bank[0].u_cg_bank``
      - 538
      - 8
-     - 423.4
-     - 29.3
-     - 227.9
-     - 26.2
-     - 143.2
+     - 449.0
+     - 28.2
+     - 249.4
+     - 30.4
+     - 142.6
    * - ``clk``, ``g_cg_bank[1].u_cg_bank``
      - 538
      - 8
-     - 427.4
-     - 27.7
-     - 230.8
-     - 22.1
-     - 112.6
+     - 442.8
+     - 27.4
+     - 239.3
+     - 26.8
+     - 136.4
    * - ``clk``, ``g_cg_bank[2].u_cg_bank``
      - 538
      - 8
-     - 427.1
-     - 19.9
-     - 231.6
-     - 20.0
-     - 121.4
+     - 449.2
+     - 14.3
+     - 239.7
+     - 18.6
+     - 145.0
    * - ``clk``, ``g_cg_bank[3].u_cg_bank``
      - 538
      - 8
-     - 429.6
-     - 20.3
-     - 231.6
-     - 20.3
-     - 112.5
+     - 445.3
+     - 19.4
+     - 241.4
+     - 17.6
+     - 114.6
    * - ``clk``, ``u_cg_always``
      - 189
      - 0
-     - 387.9
-     - 13.9
-     - 206.4
-     - 10.4
-     - 55.5
+     - 399.6
+     - 5.6
+     - 217.2
+     - 5.8
+     - 50.1
    * - ``clk``, ``u_cg_dsp``
      - 2,325
      - 0
-     - 389.3
-     - 24.4
-     - 207.8
-     - 15.4
-     - 73.6
+     - 404.2
+     - 19.9
+     - 221.4
+     - 14.8
+     - 78.7
    * - ``clk``, ``u_cg_front``
      - 1,131
      - 0
-     - 384.5
-     - 25.2
-     - 207.5
-     - 18.2
-     - 65.9
+     - 399.3
+     - 22.3
+     - 217.6
+     - 19.6
+     - 81.2
    * - ``clk``, ``u_cg_packer``
      - 2,724
      - 0
-     - 388.1
-     - 6.1
-     - 209.2
-     - 8.3
-     - 66.1
+     - 400.4
+     - 6.4
+     - 217.2
+     - 6.5
+     - 57.5
    * - ``clk``, ``u_cg_ret``
      - 3,305
      - 0
-     - 388.4
-     - 20.9
-     - 211.0
-     - 14.1
-     - 60.9
+     - 409.1
+     - 28.5
+     - 218.9
+     - 17.4
+     - 67.0
    * - ``clk``, ``u_cg_retire``
      - 3,279
      - 8
-     - 398.1
-     - 18.9
-     - 221.0
-     - 11.4
-     - 105.5
+     - 420.7
+     - 28.0
+     - 230.1
+     - 18.1
+     - 81.1
    * - ``clk``, ``u_cg_sb``
      - 2,668
      - 0
-     - 393.0
-     - 20.0
-     - 217.0
-     - 14.9
-     - 57.5
-   * - ``clk``, all
+     - 414.4
+     - 22.3
+     - 225.4
+     - 12.3
+     - 63.0
+   * - ``clk``, all registers
      - 17,773
      - 40
-     - 395.3
-     - 60.2
-     - 215.1
-     - 39.7
-     - 143.2
+     - 413.9
+     - 62.4
+     - 224.8
+     - 45.8
+     - 145.0
    * - ``aclk``, ``u_cg_axi``
      - 131
      - 0
-     - 380.4
-     - 2.5
-     - 197.9
-     - 4.2
-     - 55.5
+     - 403.3
+     - 5.6
+     - 209.4
+     - 6.3
+     - 58.6
    * - ``sens_clk``, sensor ``CLK``
      - 0
      - 1
      - 99.3
      -
-     - 48.9
+     - 49.0
      -
-     - 100.5
+     - 98.9
 
-``aclk`` reaches its registers 14.9 ps before ``clk`` at SS and 17.2 ps before it at FF, within the
-20 ps above. The insertion of ``clk`` is about 95 ps above the 300 ps estimated for the tree at SS,
-and the four bank groups arrive about 35 ps after the others. The macros arrive 12 to 32 ps after
-their group's registers on average rather than ahead of them, and the worst slews lie at the inputs
-of the macros' clock buffers, which hang on the root nets of the bank gates.
+``aclk`` reaches its registers 10.6 ps before ``clk`` at SS and 15.4 ps before it at FF, within the
+20 ps above. The insertion of ``clk`` is about 115 ps above the 300 ps estimated for the tree at SS,
+and the four bank groups arrive about 40 ps after the others. The worst slews lie at the inputs of
+the macros' clock buffers, which hang on the root nets of the bank gates. Each macro's own clock pin
+is driven by a BUFx12f over a stub of twice the width and spacing, because the pin loads 25 fF at
+41.7 um from the band. The sign-off's clocks check judges the registers' clock pins, whose worst slew
+at TT is given in the release record.
 
 Timing budgets
 --------------

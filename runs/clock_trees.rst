@@ -223,3 +223,15 @@ What was not run
 
 The TT corner was run in mode ``func`` only, and the report does not judge any limit. Port-register
 skew is the sign-off's to judge and is not reported here.
+
+Release layout
+--------------
+
+The same report on the release layout (commit 919470a, ``make clock-report
+CLOCK_LAYOUT=<release layout folder>``) gave the figures that the specification's clock section now
+holds: ``clk`` insertion 413.9 ps at SS (393.5 to 455.8) and 224.8 ps at FF over all registers, skew
+62.4 ps at SS, ``aclk`` 10.6 ps ahead of ``clk`` at SS and 15.4 ps at FF. The macros' clock pins are
+now driven over wide stubs by BUFx12f buffers (Layout after the freeze changes). The sign-off's
+clocks check, which judges the registers' clock pins only, passed on the layout before that change
+with a worst register clock-pin slew of 31.4 ps at TT (Timing audit), so the failure expected above
+did not occur.
