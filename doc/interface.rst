@@ -435,9 +435,12 @@ holds only itself.
 For verification, with the rasterizer idle, the warp's quads taken by the allocation without
 waiting, an eligible core whose link is empty and whose ``dsp_ready`` is high, throttling off and at
 most one beat of earlier warps that has not yet reached its core, the first beat of a warp appears
-at most 16 cycles after the transfer of the warp's last quad at the rasterizer port, plus
-``FLUSH_TIMEOUT`` cycles for a partial warp. A partial warp never appears less than
-``FLUSH_TIMEOUT`` cycles after the transfer of its last quad.
+at most 16 cycles after the later of two cycles: the transfer of the warp's last quad at the
+rasterizer port, plus ``FLUSH_TIMEOUT`` cycles for a partial warp, and the first cycle in which all
+of these conditions hold. The flush timeout runs while earlier warps wait in the packer, so a
+partial warp whose timeout passed while a full warp ahead of it waited for a credit follows that
+warp within 16 cycles of its final beat. A partial warp never appears less than ``FLUSH_TIMEOUT``
+cycles after the transfer of its last quad.
 
 Credits and core choice
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1091,12 +1091,15 @@ runs, under 40 s together:
    * - ``test=tiles``
      - Tile boundaries, slot and ring exhaustion, a repeated tile id, returns in order one a cycle at
        the head, head+1 and head+2 ready before the head, and one ready quad in one slot with two
-       ready entries in another, so that lane 1 serves the second slot.
+       ready entries in another, so that lane 1 serves the second slot. The lane 1 pick order on a
+       stalled blend, over chosen and drawn tile sizes, and with the lane 0 slot at each slot
+       number while lane 1 passes held slots.
    * - ``test=credits_throttle``
      - Credit counts and pulses, the core choice and the throttle rate, one core stalled while the
        others take warps, and a stall in the middle of a four-beat warp (DR17).
    * - ``test=csr``
-     - Register access, strobes, SLVERR cases and simultaneous accesses.
+     - Register access, strobes, SLVERR cases, simultaneous accesses, and captured temperature
+       codes with every bit high and low.
    * - ``test=resets``
      - Each reset alone and both together in mid-traffic, at their minimum lengths, from a random
        start, and an access in the first cycle after each reset ends.
@@ -1107,7 +1110,7 @@ runs, under 40 s together:
        register while its entry is allocated again (DR14), which also runs alone as
        ``test=late_return``.
    * - ``test=partial``
-     - Partial warps and the flush timeout.
+     - Partial warps and the flush timeout, also while a full warp ahead waits for a credit.
    * - ``test=idle``
      - The registers written as for the workload, then no traffic. Prints ``FIGURE idle_start_ns``
        and ``FIGURE idle_end_ns`` around a window of 4,000 cycles that starts 200 cycles after the
