@@ -1092,8 +1092,8 @@ runs, under 40 s together:
      - Tile boundaries, slot and ring exhaustion, a repeated tile id, returns in order one a cycle at
        the head, head+1 and head+2 ready before the head, and one ready quad in one slot with two
        ready entries in another, so that lane 1 serves the second slot. The lane 1 pick order on a
-       stalled blend, over chosen and drawn tile sizes, and with the lane 0 slot at each slot
-       number while lane 1 passes held slots.
+       stalled blend, over chosen and drawn tile sizes, and for every pair of lane 0 and lane 1
+       slot numbers while lane 1 passes held slots.
    * - ``test=credits_throttle``
      - Credit counts and pulses, the core choice and the throttle rate, one core stalled while the
        others take warps, and a stall in the middle of a four-beat warp (DR17).
