@@ -10,12 +10,12 @@ iwan_wpd,bench_ooo_out_quads_per_cycle,2
 iwan_wpd,bench_out_quads_per_cycle,2
 iwan_wpd,bench_retire_latency_cycles,7
 iwan_wpd,bench_throttled_issue_ratio,0.508
-iwan_wpd,cell_area_um2,15784.4
+iwan_wpd,cell_area_um2,16254
 iwan_wpd,core_area_um2,66466.9
 iwan_wpd,die_area_um2,68807.9
-iwan_wpd,hold_slack_ns,0.009969
+iwan_wpd,hold_slack_ns,0.007546
 iwan_wpd,period_ns,0.952
-iwan_wpd,power_mw,281.415
-iwan_wpd,setup_slack_ns,0.027274
-iwan_wpd,synth_cells,79705
-iwan_wpd,wire_length_um,1.63387e+06
+iwan_wpd,power_mw,280.137
+iwan_wpd,setup_slack_ns,0.014802
+iwan_wpd,synth_cells,83503
+iwan_wpd,wire_length_um,1.6832e+06
