@@ -11,6 +11,8 @@ import design_files as files
 HALO_UM = 4.0
 BLOCKED_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 PIN_ALLOWANCE_UM = 0.05
+# Pin access strip along the sensor's west edge, in its own frame, where its own nets may reach their pins
+ACCESS_STRIP_UM = 0.24
 
 
 def find_sensor(design, master):
@@ -60,6 +62,19 @@ def sensor_pin_areas(design, sensor):
     return areas
 
 
+def access_strip(design, sensor):
+    """The pin access strip along the sensor's west edge, placed with the sensor."""
+    macro = design.master(sensor)
+    return files.placed_rect((0.0, 0.0, ACCESS_STRIP_UM, macro.height), macro, sensor.orient,
+                             (sensor.x, sensor.y), design.units)
+
+
+def sensor_nets(design, sensor):
+    """Names of the nets that reach a pin of the sensor."""
+    return {net.name for net in design.nets.values()
+            if any(instance == sensor.name for instance, _pin in net.connections)}
+
+
 def routing_keepout(path, library, master, report, halo_um=HALO_UM):
     """Read a routed DEF, check the halo, then every signal shape on M1 to M5 over the sensor."""
     shapes = []
@@ -80,6 +95,8 @@ def routing_keepout(path, library, master, report, halo_um=HALO_UM):
     files.progress(f"{counts['signal']} signal shapes, {len(shapes)} on {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]}")
     footprint = design.footprint(sensor)
     areas = sensor_pin_areas(design, sensor)
+    strip = access_strip(design, sensor)
+    own_nets = sensor_nets(design, sensor)
     intrusions = []
     for net, layer, rect in shapes:
         if not files.overlap(rect, footprint):
@@ -88,6 +105,8 @@ def routing_keepout(path, library, master, report, halo_um=HALO_UM):
                    min(rect[2], footprint[2]), min(rect[3], footprint[3]))
         if any(files.inside(clipped, area) for area in areas.get((net, layer), [])):
             continue
+        if net in own_nets and files.inside(clipped, strip):
+            continue
         intrusions.append((net, layer, rect))
     if intrusions:
         examples = ", ".join(f"{net} on {layer} at ({design.microns(rect[0]):.3f}, {design.microns(rect[1]):.3f})"
@@ -95,7 +114,8 @@ def routing_keepout(path, library, master, report, halo_um=HALO_UM):
         report.add("routing over sensor", "MISS", f"{len(intrusions)} signal shapes over the sensor: {examples}")
     else:
         report.add("routing over sensor", "PASS",
-                   f"no signal wiring on {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]} over {sensor.name} beyond its pins")
+                   f"no signal wiring on {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]} over {sensor.name} beyond its pins and "
+                   f"their access strip")
     return design
 
 

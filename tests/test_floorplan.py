@@ -72,6 +72,17 @@ def test_keepout_crossed_misses():
     assert "MISS         routing over sensor: 1 signal shapes" in output
 
 
+def test_keepout_own_net_in_access_strip_passes():
+    code, output = run_script("check_keepout.py", case("keepout", "sensor_strip_own.def"))
+    assert code == 0
+
+
+def test_keepout_other_net_in_access_strip_misses():
+    code, output = run_script("check_keepout.py", case("keepout", "sensor_strip_foreign.def"))
+    assert code == 1
+    assert "MISS         routing over sensor: 1 signal shapes" in output
+
+
 def test_keepout_needs_routing():
     code, output = run_script("check_keepout.py", case("floorplan", "good.def"))
     assert code == 2
