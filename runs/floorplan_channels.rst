@@ -39,3 +39,6 @@ free tracks. The router routed every channel with no DRC marker.
 
 Not checked: the count takes each wire's centre line on the track grid and does not model via
 enclosures or end-of-line rules, so the free figure is an upper bound on what the router can use.
+
+The release layout (commit f6b54e2) gives the same picture: the busiest mouth (x = 57.172 um, south
+row) carries 239 nets against 295 free tracks, and no channel has fewer than 287 free tracks.
