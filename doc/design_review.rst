@@ -276,6 +276,7 @@ always-on gates enabled by ``~scan_en``.
      - minor
      - Each bank looks up the ready bit of every bus from the bus register, and the grant selects
        among the four results. This costs twelve more 512-to-1 selects (about 3,800 cells).
-     - Setup slack of the path in the layout after the change: +90.7 ps at SS. The bench runs
+     - Setup slack of the path at SS: +90.7 ps in the first layout after the change, +20.1 ps in
+       the release layout with the flow's parasitics, so the per-bus lookup now sets it. The bench runs
        ``test=tag_errors`` and ``test=late_return`` pass, and the routed netlist is proved equal to
        the RTL.

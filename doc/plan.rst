@@ -1176,8 +1176,12 @@ the starting utilization rises from 56.1% to 56.7%.
      - The lookup's address came through the grant, so the wait-time recheck (DR14) ran from
        ``bus_reused`` through the request, the grant and a 512-to-1 select into ``entry_stale``. It
        missed by 54 ps at SS in a trial layout in which every slice moved by 0.04 um. In the layout
-       after the change the worst path into ``entry_stale`` has +90.7 ps at SS, and the one from
-       ``bus_reused`` +227.0 ps (run record Layout after the freeze changes).
+       after the change the worst path into ``entry_stale`` had +90.7 ps at SS, and the one from
+       ``bus_reused`` +227.0 ps (run record Layout after the freeze changes). In the release layout
+       the path from ``bus_entry`` through the lookup has +20.1 ps and the one from ``bus_reused``
+       +170.0 ps, with the flow's parasitics, which read this path 15 ps slower than the sign-off's
+       on the earlier layout. The lookup itself now sets the path, and it still moves by tens of
+       picoseconds from layout to layout.
    * - ``rst_sync``
      - In test mode the reset is taken from the synchronizer's first stage instead of the pin.
      - The bypass made a combinational path from ``rst_n`` to every handshake output in test mode,
