@@ -1105,8 +1105,9 @@ runs, under 40 s together:
        start, and an access in the first cycle after each reset ends.
    * - ``test=tag_errors``
      - Single and double tag errors, withheld returns, head timeouts, a late return after a wrap,
-       a return swept across its head timeout, and head timeouts of one cycle that read a position
-       word still in its queue, on each position macro. Then a late return that waits in its bus
+       a return swept across its head timeout, a parity error on every return link, ready heads
+       held by a stalled blend for many times HEAD_TIMEOUT, and head timeouts of one cycle that read
+       a position word still in its queue, on each position macro, with two complementary words. Then a late return that waits in its bus
        register while its entry is allocated again (DR14), which also runs alone as
        ``test=late_return``.
    * - ``test=partial``
