@@ -1092,8 +1092,9 @@ runs, under 40 s together:
      - Tile boundaries, slot and ring exhaustion, a repeated tile id, returns in order one a cycle at
        the head, head+1 and head+2 ready before the head, and one ready quad in one slot with two
        ready entries in another, so that lane 1 serves the second slot. The lane 1 pick order on a
-       stalled blend, over chosen and drawn tile sizes, and for every pair of lane 0 and lane 1
-       slot numbers while lane 1 passes held slots.
+       stalled blend, over chosen and drawn tile sizes, for every pair of lane 0 and lane 1 slot
+       numbers while lane 1 passes held slots, and for every three slots where lane 1 chooses the
+       older of two ready heads.
    * - ``test=credits_throttle``
      - Credit counts and pulses, the core choice and the throttle rate, one core stalled while the
        others take warps, and a stall in the middle of a four-beat warp (DR17).
@@ -1106,10 +1107,11 @@ runs, under 40 s together:
    * - ``test=tag_errors``
      - Single and double tag errors, withheld returns, head timeouts, a late return after a wrap,
        a return swept across its head timeout, a parity error on every return link, ready heads
-       held by a stalled blend for many times HEAD_TIMEOUT, and head timeouts of one cycle that read
-       a position word still in its queue, on each position macro, with two complementary words. Then a late return that waits in its bus
-       register while its entry is allocated again (DR14), which also runs alone as
-       ``test=late_return``.
+       held by a stalled blend for many times HEAD_TIMEOUT, a timeout decision that stands in each
+       slot when HEAD_TIMEOUT is raised and the return comes after it, and head timeouts of one
+       cycle that read a position word still in its queue, on each position macro, with two
+       complementary words. Then a late return that waits in its bus register while its entry is
+       allocated again (DR14), which also runs alone as ``test=late_return``.
    * - ``test=partial``
      - Partial warps and the flush timeout, also while a full warp ahead waits for a credit.
    * - ``test=idle``
