@@ -63,9 +63,14 @@ open that a fresh reset closes. The busy window repeats the final sign-off run's
 The macro figures rest on the typical-only SRAM views and are estimates.
 
 The project's gate check (``scripts/gate_idle.py``) passed on the idle run and the workload at
-commit 33077c9: every functional enable fell within 1 cycle of the last port activity, against the
-specification's 4. On a copy of the RTL with bank 3's clock request held at 1 it failed with that
-gate open for 4,203 cycles of the idle run.
+commit 05d4139: every functional enable fell within 1 cycle of the last port activity other than a
+register read, against the specification's 4. On copies of the RTL with bank 3's clock request, the
+scoreboard's or the return links' held at 1 it failed, with that gate open for 4,241 cycles of the
+idle run's quiet stretch and about 2,240 of the workload's.
+
+The bench gained scrambled high bits in each descriptor's attribute pointer and primitive number
+at ca3ba24, after these power runs, so the busy window's activity of a new run will differ a little
+from the one measured here.
 
 Not run: the power checks on the newer layout in ``build/flow``, and gate-level simulation of the
 idle run beyond the power check's own.

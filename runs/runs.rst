@@ -116,3 +116,43 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not routed
      - not recorded
      - Final layout
+   * - power: idle run, busy window, workload's idle window
+     - 0af4d34 (layout 2e11e14)
+     - sign-off power check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Idle power from the idle run
+   * - mutants, seed 1
+     - 05d4139
+     - sign-off mutants check, 29 of 30 and 19 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Mutants at seeds 1 to 3
+   * - mutants, seed 2
+     - 05d4139
+     - sign-off mutants check, 25 of 30 and 18 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Mutants at seeds 1 to 3
+   * - mutants, seed 3
+     - 05d4139
+     - sign-off mutants check, 26 of 30 and 17 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Mutants at seeds 1 to 3
