@@ -47,9 +47,11 @@ SENSOR_BUMPS    = $(shell $(PYTHON) -c 'import tomllib; print(";".join(f"{x} {y}
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv for the record check
 SIGNOFF_FLAGS ?=
+# Cores for the whole sign-off run, pinned so that runs repeat; the timing audit takes most of the run
+SIGNOFF_JOBS  := 8
 
 signoff: final
-	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwan_wpd
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/iwan_wpd
 	$(MAKE) --no-print-directory signoff-own
 
 # Standard-cell power of the idle run, and of the idle window at the end of the workload
