@@ -5,8 +5,9 @@ Iwan-WPD is a hard block of the GPU, which holds four of them. Each one sits bet
 eight shader cores and blend, with its registers on the AXI4-Lite bus at half the core clock, and it
 carries a thermal sensor with a supply of its own. This guide gives what you need to place, connect,
 feed and time the block in the chip. The ports and registers are specified in Iwan-WPD interface,
-and the design in Iwan-WPD specification. Every figure here comes from the final layout (commit
-2e11e14, RTL frozen at 65d6510) or names the run that made it.
+and the design in Iwan-WPD specification. Every figure here comes from the release layout (f6b54e2),
+built from the frozen RTL with the changes after the freeze (Iwan-WPD specification, Changes after
+the freeze), or names the run that made it.
 
 Views
 -----
@@ -26,8 +27,8 @@ after the layout, and from a clean checkout you can point it at a routed layout 
    * - GDS
      - ``iwan_wpd.gds``
      - The routed block with the SRAM macros merged, the same file that passed DRC and LVS in the
-       sign-off run. The sensor ``tsense`` is a cell reference whose layout comes with the sensor's
-       own views.
+       release run (f6b54e2). The sensor ``tsense`` is a cell reference whose layout comes with the
+       sensor's own views.
    * - LEF
      - ``iwan_wpd.lef``
      - Abstract of the block: outline, signal pins on their planned edges and layers, the supply pins
@@ -76,7 +77,7 @@ instead: each budget stands against the clock at its port, as the budget plus th
 input and the budget less the mean arrival for an output. The mean arrival differs by corner, so each
 mode has one file for each corner.
 
-.. list-table:: Mean clock arrival at the registers of the final layout (2e11e14)
+.. list-table:: Mean clock arrival at the registers of the release layout (f6b54e2), ``make views``
    :header-rows: 1
    :widths: 20 40 40
 
@@ -84,20 +85,27 @@ mode has one file for each corner.
      - ``clk``
      - ``aclk``
    * - SS
-     - 395.43 ps
-     - 380.38 ps
+     - 413.99 ps
+     - 403.25 ps
    * - TT
-     - 279.98 ps
-     - 265.20 ps
+     - 292.58 ps
+     - 280.83 ps
    * - FF
-     - 215.27 ps
-     - 197.97 ps
+     - 224.86 ps
+     - 209.42 ps
+
+The clock tree report on the same layout reads these arrivals within 0.2 ps. The sign-off's helper
+found up to 2.5 ps less in the release run (f6b54e2), 411.50 ps for ``clk`` and 401.19 ps for
+``aclk`` at SS, so a port path reads up to 2.5 ps more or less slack under the hand-off
+constraints than in sign-off. The worst port path of the release run, setup from ``rst_n`` with
++14.8 ps at SS, stays positive either way.
 
 The hand-off constraints declare ``aclk`` at its port as a 1,904 ps clock that rises with ``clk``,
 because the divider lies outside the block and a generated clock at the port has no path from its
-master, which the open timer reports. On the final layout at SS both declarations gave the same
-slack on all 523 setup and hold checks of ``aclk`` register inputs and on all 202 checks of registers
-that a path between the two clocks reaches.
+master, which the open timer reports. On the final layout of the previous pass (2e11e14) at SS both
+declarations gave the same slack on all 523 setup and hold checks of ``aclk`` register inputs and on
+all 202 checks of registers that a path between the two clocks reaches. This comparison was not
+repeated on the release layout.
 
 ``make views-check`` times each view alone in the open timer and the flat routed layout (its DEF and
 the corner's SPEF, with the constraints the view was written from) under the same conditions: an
@@ -110,9 +118,11 @@ because the open timer passes no rising edge through a clock gate whose enable i
 would leave the always-on groups unclocked.
 
 The view is the layout tool's timing of the block, while sign-off times the flat block in the open
-timer. The two timers differ by a few picoseconds. On the largest difference found (hold at
-``core1_dsp_ready`` at SS) the view equals the layout tool's own flat timing, and the gap lies in two
-AND-OR gates whose delay depends on the state of their other inputs. The flow already allows for such
+timer. The two timers differ by a few picoseconds. On the largest difference found on the final
+layout of the previous pass (2e11e14), hold at ``core1_dsp_ready`` at SS, the view equals the layout
+tool's own flat timing, and the gap lies in two AND-OR gates whose delay depends on the state of
+their other inputs. On the release layout the largest difference is again a hold check at a dispatch
+ready input (``core3_dsp_ready`` at SS), which was not traced. The flow already allows for such
 a gap: its setup repair aims 20 ps above zero and the hold repair on the routed layout 8 ps, the
 latter because sign-off has read hold a few picoseconds worse than the layout tool. A view may
 therefore read better than flat timing by at most those margins, 20 ps on setup checks and late
@@ -121,7 +131,7 @@ it. A view that reads worse costs the chip margin but causes no failure. It may 
 up to the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a view of the
 wrong corner, which read 17 to 83 ps off on the check's test case.
 
-.. list-table:: Timing views against flat timing of the final layout (2e11e14), ``make views-check``
+.. list-table:: Timing views against flat timing of the release layout (f6b54e2), ``make views-check``
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -130,17 +140,17 @@ wrong corner, which read 17 to 83 ps off on the check's test case.
      - better on hold and early arrival (limit 8 ps)
      - worse (limit 30 ps)
    * - SS
-     - 5.87 ps, ``axi_awvalid`` to ``axi_wready``
-     - 5.34 ps, ``axi_wvalid`` to ``axi_wready``
-     - 15.32 ps, hold at ``core1_dsp_ready``
-   * - TT
-     - 4.14 ps, ``axi_awvalid`` to ``axi_wready``
+     - 4.40 ps, ``axi_awvalid`` to ``axi_wready``
      - 3.96 ps, ``axi_wvalid`` to ``axi_wready``
-     - 11.27 ps, hold at ``core1_dsp_ready``
+     - 15.01 ps, hold at ``core3_dsp_ready``
+   * - TT
+     - 2.58 ps, ``axi_awvalid`` to ``axi_wready``
+     - 2.76 ps, ``axi_wvalid`` to ``axi_wready``
+     - 10.61 ps, hold at ``core7_dsp_ready``
    * - FF
-     - 3.06 ps, ``axi_awvalid`` to ``axi_wready``
-     - 3.36 ps, ``axi_wvalid`` to ``axi_wready``
-     - 6.97 ps, hold at ``axi_arvalid``
+     - 1.71 ps, ``axi_awvalid`` to ``axi_wready``
+     - 2.12 ps, ``axi_wvalid`` to ``axi_wready``
+     - 6.51 ps, hold at ``core3_dsp_ready``
 
 Every view holds the same input-to-output arcs as the flat block, from ``axi_awvalid`` and
 ``axi_wvalid`` to ``axi_awready`` and ``axi_wready`` (see Pins). Test mode opens no other, because
@@ -150,7 +160,7 @@ mode from the netlist and the shift-mode constraints.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Results of ``make views-check`` on the final layout (2e11e14)
+.. list-table:: Results of ``make views-check`` on the release layout (f6b54e2)
    :header-rows: 1
    :widths: 16 48 36
 
@@ -176,12 +186,11 @@ Checks of the views
    * - ``views-parasitics``
      - Each corner's SPEF reads without a warning and annotates every net of the netlist that has a
        load.
-     - 116,656 of 116,722 nets; the other 66 are unused carry outputs of adder cells, with no load
-       and no wire
+     - 121,194 of 121,276 nets; the other 82 have a driver and no load, so no wire
    * - ``views-gds``
      - The GDS has the same SHA-256 as the layout's, and the sign-off run that read that file after
        it was written passed DRC and LVS.
-     - pass, SHA-256 5eb781a1cbc24e38...
+     - pass, SHA-256 d08bbf2251f5d419...
 
 Pins
 ----
@@ -254,9 +263,10 @@ with the two clocks exactly in phase at its pins, and you must deliver them that
      - Every rising edge of ``aclk`` coincides with a rising edge of ``clk``.
    * - offset
      - At most 10 ps either way. An offset adds to the skew of every path between the two
-       domains. The final sign-off run found no path in mode ``func`` with less than +10.3 ps of
-       hold slack or +27.3 ps of setup slack, so an offset within 10 ps fails no path. A larger
-       offset has not been timed.
+       domains. In the release run (f6b54e2) every check in mode ``func`` had at least +10.4 ps of
+       slack, apart from two hold checks at the write data of color macros in banks 1 and 2 (+7.5
+       and +10.0 ps at FF), whose input cones hold ``clk`` registers alone. An offset within 10 ps
+       therefore fails no path. A larger offset has not been timed.
    * - insertion delay
      - Nothing to do. The block builds its ``aclk`` tree to the insertion delay of its ``clk``
        tree (Measured figures).
@@ -404,7 +414,7 @@ interface, Thermal sensor.
      - what the chip needs
    * - position
      - Lower left corner at (111.252, 130.800) um, centre at (117.252, 135.800) um, orientation N,
-       in the final layout.
+       in the release layout (f6b54e2).
    * - supply
      - ``VDDTS`` at core voltage, fed by one bump of its own (Bump map) and a stack of straps from
        M9 down to M6 that drops vias onto the sensor's M5 stripes. The core straps on M5 to M9 are
@@ -413,17 +423,19 @@ interface, Thermal sensor.
    * - ground
      - ``VSS`` is shared with the core and joined in metal inside the block.
    * - drop
-     - At most 2% on ``VDDTS``, counted from its bump. The final sign-off run measured 0.090%, and
-       the project's own drop script 0.086% (0.605 mV) on the final layout.
+     - At most 2% on ``VDDTS``, counted from its bump. The release run (f6b54e2) measured 0.090%
+       (0.627 mV), and the project's own drop script 0.086% (0.605 mV) on the release layout.
    * - trims
      - ``TRIM[7:0]`` is driven from the register SENSOR_TRIM (reset value 0x80). A write while
        CTRL.THROTTLE_EN is 1 is ignored, so the trims are static while a captured code is used.
        Write the trim before you enable throttling.
    * - keep-out
      - A 4 um placement halo and a routing blockage for signals on M1 to M5 over the footprint,
-       which leaves the M4 pin strip on its west edge open. On the final layout the project's own
-       checks found no standard cell within 4 um of the sensor and no signal wiring on M1 to M5
-       over it. The chip routes nothing over the block, so nothing more is needed from you.
+       which leaves the M4 pin strip on its west edge open. On the release layout (f6b54e2) the
+       project's own checks found no standard cell within 4 um of the sensor, and no signal wiring
+       on M1 to M5 over it other than a 24 by 32 nm M4 patch of the sensor's own ``TRIM[2]`` net
+       inside that pin strip. The chip routes nothing over the block, so nothing more is needed
+       from you.
 
 Bump map
 --------
@@ -444,8 +456,8 @@ The 25 um pitch over the macro rows is the block's request, because two 3.0 mW m
 be analysed again, since a 50 um lattice there was estimated at 3.0 to 3.2% of drop (Iwan-WPD
 design review, DR5).
 
-The tables below give the bumps of the final layout in the block's coordinates, with the die's
-lower left corner at the origin and a die of 370.95 x 185.49 um. The power grid step
+The tables below give the bumps of the release layout (f6b54e2) in the block's coordinates, with
+the die's lower left corner at the origin and a die of 370.95 x 185.49 um. The power grid step
 (``flow/bumps.tcl``) lays the bumps out by the rules above and writes the M9 feed points under each
 pad into ``signoff/iwan_wpd.sources.toml``, which the sign-off drop analysis uses as its sources.
 The tables are written from that file by ``scripts/bump_table.py``, and
@@ -537,36 +549,58 @@ Measured figures
      - run
    * - die
      - 370.95 x 185.49 um
-     - final layout (2e11e14)
+     - release layout (f6b54e2)
    * - worst setup slack
-     - +27.3 ps (``func``, SS), +173.5 ps (``shift``, SS)
-     - final sign-off run (2e11e14)
+     - +14.8 ps (``func``, SS), +3,304.3 ps (``shift``, SS)
+     - release run (f6b54e2)
    * - worst hold slack
-     - +10.0 ps (``shift``, FF), +10.3 ps (``func``, FF)
-     - final sign-off run (2e11e14)
+     - +7.5 ps (``func`` and ``shift``, FF)
+     - release run (f6b54e2)
+   * - port-register skew from the mean clock arrival
+     - 19.7 ps for ``clk`` (limit 47.6 ps) and 3.0 ps for ``aclk`` (limit 95.2 ps), the worst in
+       mode ``func`` at SS, TT and FF
+     - release run (f6b54e2)
+   * - worst register clock-pin slew
+     - 35.6 ps at TT (limit 60 ps)
+     - release run (f6b54e2)
    * - power over the workload's busy window
-     - 281.4 mW, of which 57.8 mW in standard cells and 223.6 mW in the macros (an estimate)
-     - final sign-off run (2e11e14), bench ``test=workload``
+     - 280.1 mW, of which 57.0 mW in standard cells and 223.1 mW in the macros (an estimate)
+     - release run (f6b54e2), bench ``test=workload``
    * - standard-cell power when idle
-     - 3.55 mW, 6.1% of full load
-     - idle power run on the final layout (2e11e14)
+     - 3.57 mW, 6.3% of full load (6.3% also in the workload's own idle window)
+     - idle power runs on the release layout (f6b54e2)
    * - static drop on ``VDD`` and ``VSS``
-     - 1.61% and 1.62%
-     - final sign-off run (2e11e14)
+     - 1.61% and 1.72%
+     - release run (f6b54e2)
    * - static drop on ``VDDTS``
      - 0.090% (sign-off), 0.086% (project's own script)
-     - final sign-off run and final layout (2e11e14)
+     - release run and release layout (f6b54e2)
 
 .. list-table:: Clock insertion delays
    :header-rows: 1
    :widths: 32 38 30
 
    * - clock and corner
-     - insertion delay
+     - mean insertion delay at the registers (earliest to latest)
      - run
-   * - ``clk`` and ``aclk`` at SS and FF
-     - Placeholder: not measured yet. To be filled from the report of ``scripts/clock_tree``.
-     - not run
+   * - ``clk`` at SS
+     - 413.9 ps (393.5 to 455.8 ps)
+     - clock tree report, release layout (f6b54e2)
+   * - ``clk`` at TT
+     - 292.4 ps (276.7 to 327.7 ps)
+     - clock tree report, release layout (f6b54e2)
+   * - ``clk`` at FF
+     - 224.8 ps (211.2 to 257.0 ps)
+     - clock tree report, release layout (f6b54e2)
+   * - ``aclk`` at SS
+     - 403.3 ps (399.7 to 405.3 ps), 10.6 ps ahead of ``clk``
+     - clock tree report, release layout (f6b54e2)
+   * - ``aclk`` at TT
+     - 280.8 ps (277.2 to 283.1 ps), 11.7 ps ahead of ``clk``
+     - clock tree report, release layout (f6b54e2)
+   * - ``aclk`` at FF
+     - 209.4 ps (205.7 to 212.1 ps), 15.4 ps ahead of ``clk``
+     - clock tree report, release layout (f6b54e2)
 
 Estimates
 ---------
@@ -581,7 +615,7 @@ These figures rest on views that are not characterized, so they are estimates.
      - rests on
    * - timing through the SRAM macros, and the margin of the retire latency
      - The macros' typical-only Liberty views, derated by 10% at sign-off.
-   * - macro power, 223.6 mW over the busy window
+   * - macro power, 223.1 mW over the busy window
      - The same typical-only views.
    * - drop on every rail
      - The standard cells' power from the workload, with the macros at the power given for the
@@ -594,7 +628,7 @@ These figures rest on views that are not characterized, so they are estimates.
      - Its abstract, its Liberty views and its model, written from the stated figures rather
        than from a characterized circuit.
 
-The four sign-off checks that share the timing audit (sdc, constrained, exceptions and clocks) were
-not run to the end on the final layout, so the clock-pin slew and the skew at the port registers
-have not been judged yet. The early run on the placed design passed sdc, constrained and
-exceptions in both modes.
+The four sign-off checks that share the timing audit (sdc, constrained, exceptions and clocks) ran
+to the end and passed in the release run (f6b54e2), with the port-register skew and clock-pin slew
+given under Measured figures. The clocks check judges the registers' clock pins only. The macros'
+clock pins are covered by the clock tree report, which judges no limit.
