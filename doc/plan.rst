@@ -751,9 +751,8 @@ through one buffer. ``scan_en`` gets a buffer tree of its own.
 Measured trees
 ~~~~~~~~~~~~~~
 
-The table gives the trees of the release layout (commit 919470a) from the clock tree report
-(``make clock-report``),
-which times the routed layout with its parasitics in one session for each mode and corner. Insertion
+The table gives the trees of the release layout (built at commit 919470a, and identically at
+f6b54e2) from the clock tree report (``make clock-report``), which times the routed layout with its parasitics in one session for each mode and corner. Insertion
 is the mean latency of a group's registers, midway between early and late arrival, skew is the
 spread between its earliest and latest register, and slew is the worst at any pin of its tree. The
 two modes give the same figures. The report's method and the first pass's figures are recorded in

@@ -227,7 +227,7 @@ skew is the sign-off's to judge and is not reported here.
 Release layout
 --------------
 
-The same report on the release layout (commit 919470a, ``make clock-report
+The same report on the release layout (built at commit 919470a, and identically at f6b54e2, ``make clock-report
 CLOCK_LAYOUT=<release layout folder>``) gave the figures that the specification's clock section now
 holds: ``clk`` insertion 413.9 ps at SS (393.5 to 455.8) and 224.8 ps at FF over all registers, skew
 62.4 ps at SS, ``aclk`` 10.6 ps ahead of ``clk`` at SS and 15.4 ps at FF. The macros' clock pins are
