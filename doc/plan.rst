@@ -1097,7 +1097,9 @@ runs, under 40 s together:
        ready entries in another, so that lane 1 serves the second slot. The lane 1 pick order on a
        stalled blend, over chosen and drawn tile sizes, for every pair of lane 0 and lane 1 slot
        numbers while lane 1 passes held slots, and for every three slots where lane 1 chooses the
-       older of two ready heads.
+       older of two ready heads, also after slots were freed and taken again so that their numbers
+       run against their age. Eight tiles of each power of two up to 256 quads, each with its head
+       returned last.
    * - ``test=credits_throttle``
      - Credit counts and pulses, the core choice and the throttle rate, one core stalled while the
        others take warps, and a stall in the middle of a four-beat warp (DR17).
