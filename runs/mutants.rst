@@ -156,3 +156,139 @@ copies of the RTL and run against the bench at 05d4139 (not the sign-off check):
 
 Not done: a case for slot orders that need slots freed and taken again in the three-slot lane 1
 choice, and the mutant runs on the RTL with the output gating, which had not landed.
+
+Cases for retaken slots and heads returned last
+-----------------------------------------------
+
+The mutants check was run again at seeds 2 and 3 on commit ffffeaf, whose RTL (that of 8292006) and
+bench are those of 05d4139, and it drew the same mutants with the same figures as above. Its report
+gives each change exactly, which settled the two survivors that had not been reproduced:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - seed, number
+     - change as the report gives it
+   * - 2, 22
+     - In the lane 1 choice for lane 0 at slot 1, slot 4 excludes slot 3 by reading slot 6's age row
+       (``older[6][3]`` in place of ``older[4][3]``).
+   * - 2, 23
+     - Bit 5 of slot 7's length is inverted in position 0 of its window range alone, so a bank write
+       to slot 7's head is not seen while the slot holds exactly 32 entries.
+   * - 3, 21
+     - The pair hold of lane 0 at slot 7 is read from the macros after slot 5's head.
+   * - 3, 22
+     - The clear of slot 0's timeout flag when the slot opens is lost (bit 0 of the inverted one-hot
+       slot number held at 1).
+
+Two cases were added to ``test=tiles``, each written from the lane and retirement rules of
+Iwan-WPD interface and Iwan-WPD specification:
+
+* Lane 1 takes the older of two ready heads when slot numbers run against slot age. For lane 0 at
+  slot a (1 to 7) and two later slots y and o above it, slot y and every slot above it but o are
+  freed and taken again in order, so that slot o is older than slot y. A leading tile in slot 0 fills
+  the retire stage on a stalled blend, the three heads become ready, and lane 1 must carry slot o's
+  head beside slot a's. There are 35 such cases.
+* Eight tiles of one size take every slot, and each tile's first return is held until the rest of
+  the tile has returned, so each head becomes ready while its slot still holds the whole tile. The
+  sizes are the powers of two from 1 to 256.
+
+Copies of the RTL with each of seed 2's changes 22 and 23 made by hand, with the assertions taken
+out as the mutants check does, were built in the build folder and not committed. ``test=tiles``
+fails on both. Change 22 fails at lane 0 slot 1 with slot 4 over the retaken slot 3, where lane 1
+takes both heads, and the ring then stops. Change 23 fails at tiles of 32 quads, which do not drain.
+Both cases pass on the RTL as it stands.
+
+All twelve bench runs pass in Verilator, 5.7 s together in the bench check. ``test=tiles`` is now the
+longest run (124,217 cycles, was 59,879). ``signoff run signoff/iwan_wpd.toml --only bench -j 4`` at
+d268b42 passes 17 of 17 items with the figures of the release: 2.000 quads per cycle in and out in
+both sustained runs, a retire latency of 7 cycles, a throttled issue ratio of 0.508, and the same busy
+and idle windows. The runs that give those figures, and their draws, were not changed.
+
+Runs
+~~~~
+
+Each run was ``signoff run signoff/iwan_wpd.toml --only mutants --seed N -j 4`` with its own output
+folder. The figures before are those of ffffeaf (seed 1 from the runs above, on the same RTL and
+bench), and the figures after are those of d268b42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - general draw before
+     - general draw after (bar 26)
+     - control draw before
+     - control draw after (bar 14)
+     - verdict after
+     - time after
+   * - 1
+     - 29 of 30
+     - 29 of 30, 1 proved equivalent
+     - 19 of 20
+     - 19 of 20, 1 proved equivalent
+     - pass
+     - 348 s
+   * - 2
+     - 25 of 30
+     - 27 of 30, 1 proved equivalent, 1 set aside
+     - 18 of 20
+     - 18 of 20
+     - pass
+     - 372 s
+   * - 3
+     - 26 of 30
+     - 25 of 30, 2 proved equivalent
+     - 17 of 20
+     - 17 of 20
+     - general draw missed
+     - 442 s, 469 s
+
+Seed 3 was run twice after the change and missed the general bar by one both times, with the same
+result. Neither new case changes a seed 3 mutant. The difference is mutant 26, a write to the slot
+age rows with bit 0 of its constant row address inverted, which the run before proved equivalent and
+these runs left as a survivor. Its proof was the same problem from an identical netlist each time.
+It took 27.8 s of its 31 s processor limit in the run before and reached the limit in both runs
+after, on a machine that carried other jobs. The seed 3 figure therefore rests on that proof's time
+and not on the bench.
+
+Survivors after the new cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seed 2's changes 22 and 23 are caught by the new cases. Of the survivors of the section above, these
+remain, for the reasons given there: seed 1's 15 and 106, seed 2's 5, 6, 16 and 94, and seed 3's 1,
+14, 98, 104 and 107. The others are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - seed, number
+     - change
+     - reason
+   * - 2, 100 (control)
+     - the allocator's clock request held at 1 (all terms but the position write)
+     - A clock request held on changes only the power. The gate check fails on a copy of the RTL
+       with this change: the ``front`` gate stays open for 2,241 cycles after the ports fall quiet in
+       the workload run, against a limit of 4.
+   * - 3, 21
+     - the pair hold of lane 0 at slot 7 read from the macros after slot 5's head
+     - The pair then goes ahead while its second entry's set is held back or its position queue is
+       full, or waits while neither is. Iwan-WPD interface, Requests that meet, says that only
+       latency is visible in both meetings: a read goes first, allocation waits for room in the
+       position queue, and an entry is ready only once its color is in the macro. The order rules
+       at blend hold either way, because the second quad of a pair that waits leaves in a later beat,
+       still behind the first. The latency bound is not touched either, because it counts the head,
+       which retires in the same cycle whether the pair goes or not.
+   * - 3, 26
+     - a row of the slot age order written at the neighbouring row's address when a slot opens
+     - Proved equivalent in the run before (the proof finished in 27.8 s), so no case can catch it.
+       The proof ran out of its processor limit in the runs after.
+   * - 3, 22
+     - slot 0's timeout flag not cleared when the slot opens
+     - A slot's timeout flag is cleared by every advance of its head and set only while the slot is
+       busy with entries left, so it is always 0 in a free slot: the retirement that empties a slot
+       advances its head. No reachable state shows the change, and the proof did not finish.
+
+Not done: a case for seed 3's change 21, for which no port-visible outcome was found.
