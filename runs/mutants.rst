@@ -243,15 +243,16 @@ bench), and the figures after are those of d268b42.
      - 17 of 20
      - 17 of 20
      - general draw missed
-     - 442 s, 469 s
+     - 442 s, 469 s, 449 s
 
-Seed 3 was run twice after the change and missed the general bar by one both times, with the same
-result. Neither new case changes a seed 3 mutant. The difference is mutant 26, a write to the slot
-age rows with bit 0 of its constant row address inverted, which the run before proved equivalent and
-these runs left as a survivor. Its proof was the same problem from an identical netlist each time.
-It took 27.8 s of its 31 s processor limit in the run before and reached the limit in both runs
-after, on a machine that carried other jobs. The seed 3 figure therefore rests on that proof's time
-and not on the bench.
+Seed 3 was run three times after the change and missed the general bar by one each time, with the
+same result. Neither new case changes a seed 3 mutant. The difference is mutant 26, a write to the
+slot age rows with bit 0 of its constant row address inverted, which the run before proved
+equivalent and these runs left as a survivor, because its proof reached its 31 s processor limit.
+The mutated netlist was the same in every run. A further run of seed 3 on ffffeaf, made after them,
+proved mutant 26 again in 26.7 s and passed with 26 of 30 in 434 s. The proof of mutant 26 therefore
+depends on the bench, and the new cases put it past its time limit. Why was not found, because that
+would need the check's own workings.
 
 Survivors after the new cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,12 +284,14 @@ remain, for the reasons given there: seed 1's 15 and 106, seed 2's 5, 6, 16 and 
        which retires in the same cycle whether the pair goes or not.
    * - 3, 26
      - a row of the slot age order written at the neighbouring row's address when a slot opens
-     - Proved equivalent in the run before (the proof finished in 27.8 s), so no case can catch it.
-       The proof ran out of its processor limit in the runs after.
+     - Proved equivalent on the bench before (in 27.8 s and again in 26.7 s), so no case can catch
+       it. The proof ran out of its processor limit in each run on the new bench.
    * - 3, 22
      - slot 0's timeout flag not cleared when the slot opens
      - A slot's timeout flag is cleared by every advance of its head and set only while the slot is
        busy with entries left, so it is always 0 in a free slot: the retirement that empties a slot
        advances its head. No reachable state shows the change, and the proof did not finish.
 
-Not done: a case for seed 3's change 21, for which no port-visible outcome was found.
+Not done: a case for seed 3's change 21, for which no port-visible outcome was found, and a bench on
+which seed 3 passes again. With the new cases seed 3 misses its bar by one, through the proof of
+mutant 26 alone.
