@@ -295,3 +295,100 @@ remain, for the reasons given there: seed 1's 15 and 106, seed 2's 5, 6, 16 and 
 Not done: a case for seed 3's change 21, for which no port-visible outcome was found, and a bench on
 which seed 3 passes again. With the new cases seed 3 misses its bar by one, through the proof of
 mutant 26 alone.
+
+Default draw and the position queue room
+----------------------------------------
+
+The whole sign-off run recorded at 16dacbc drew its mutants without a seed. Its mutants check
+caught 26 of 30 in the general draw (bar 85%) and 19 of 20 in the control draw (bar 70%). Four of
+its survivors are changes that the sections above already explain. The fifth, survivor 28, is a
+change to the allocator's room decision for position queue 3 alone: a lane 1 push into queue 2 is
+counted in place of a lane 1 push into queue 3 (bit 0 of the constant inverted in
+``pos1 == 3'(p)`` for p = 3). It is not the room change made by hand above, which
+``test=workload_ooo`` catches.
+
+A position queue takes at most one push in four cycles, because a cycle allocates at most two
+consecutive entries and the entries of one macro lie eight apart. The push that the change fails to
+count is therefore never followed by a push into queue 3 in the next cycle, and it cannot overfill
+the queue. A phantom push into queue 3 is counted when a pair takes entries of macros 1 and 2, just
+before allocation reaches macro 3, so allocation then waits one cycle whenever queue 3 still holds
+one word. No position
+word is lost, and the only effect is that wait, which shows at the rasterizer port. Iwan-WPD
+interface, Allocation and tile slots, lists every reason for allocation to wait, and a queue with
+one word has room for the next, so in traffic where nothing else can make allocation wait the
+rasterizer port must never fall.
+
+A case in ``test=tiles`` builds that traffic. Three tiles end at entries of macro 3, and their last
+quads are returned last behind a retire stage filled on a stalled blend. A tile of 64 quads then
+arrives in pairs, and blend is released 0 to 11 cycles after it, so that the three heads read
+macro 3 in three consecutive cycles while the pairs push into its queue. With lead 0 the pairs start
+at an even entry and lane 1 pushes into queue 3, and with lead 1 they start at an odd entry and
+lane 0 pushes into queue 3 right after a pair that pushed into queue 2. Three reads in a row leave
+the queue at most one word, so the case fails when the rasterizer port waits at all while the pairs
+arrive. Every quad must also reach blend in order with its own position word, as in every run.
+
+A copy of the RTL with exactly this change, and with the assertions taken out as the mutants check
+does, was built in the build folder and not committed. ``test=tiles`` fails on it in 7 of the 24
+sweeps, all with lead 1 (blend released after 3, 4, 5, 7, 8, 9 and 11 cycles), each by one cycle of
+the rasterizer port waiting. The same run passes on the RTL as it stands. A monitor of queue 3,
+added only to that scratch build, saw the queue hold at most one word and the macro read at most
+three cycles in a row, on both copies.
+
+``signoff run signoff/iwan_wpd.toml --only bench -j 4`` passes 17 of 17 items with the figures of the
+record: 2.000 quads per cycle in and out in both sustained runs, a retire latency of 7 cycles and a
+throttled issue ratio of 0.508. The twelve runs take 6.5 s of simulation together, and
+``test=tiles`` is the longest at 139,605 cycles (was 124,217). No run that gives a recorded figure
+was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - default draw
+     - general draw (bar 85%)
+     - control draw (bar 70%)
+     - verdict
+     - time
+   * - before, whole sign-off run at 16dacbc
+     - 26 of 30
+     - 19 of 20
+     - pass
+     -
+   * - after, ``--only mutants -j 4`` with the new case
+     - 27 of 30, 1 set aside
+     - 19 of 20, 1 proved equivalent
+     - pass
+     - 419 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - number
+     - change
+     - after
+     - reason
+   * - 28
+     - queue 3's room decision counts a lane 1 push into queue 2
+     - caught by ``test=tiles``
+     - The rasterizer port waits for one cycle where nothing allows a wait.
+   * - 1
+     - bank 3's ``oldest`` held at 1
+     - survives
+     - The drain order of a bank's write queue is free at the interface, as for the drain order
+       changes above.
+   * - 24
+     - bank 1's set hold taken on the set of entry 0 alone
+     - survives
+     - The change only adds holds, in a queue that has been full for two cycles with one entry for
+       each set. The held reads wait one cycle while entry 0 drains, so only latency changes, and a
+       full queue is contention, which the latency bound leaves out. A copy of the RTL with this
+       change, built as above, passes all twelve runs with the new case.
+   * - 13, 108 (control)
+     - bit 219 of the dispatch beat set, or its reset term lost, while ``dsp_valid`` is low
+     - survive
+     - A core may use none of the dispatch outputs while ``dsp_valid`` is low.
+
+Not done: a port-visible check of the set hold rule. Iwan-WPD interface, Requests that meet, says
+that reads of a set wait only while the bank's write queue has been full for two cycles with both
+entries for that set, but the queue's contents are not visible at the ports, so a check would need
+a cycle-exact model of every bank's write queue.
