@@ -5,8 +5,8 @@ Iwan-WPD is a hard block of the GPU, which holds four of them. Each one sits bet
 eight shader cores and blend, with its registers on the AXI4-Lite bus at half the core clock, and it
 carries a thermal sensor with a supply of its own. This guide gives what you need to place, connect,
 feed and time the block in the chip. The ports and registers are specified in Iwan-WPD interface,
-and the design in Iwan-WPD specification. Every figure here comes from the release layout (f6b54e2),
-built from the frozen RTL with the changes after the freeze (Iwan-WPD specification, Changes after
+and the design in Iwan-WPD specification. Every figure here comes from the release layout (built at f6b54e2,
+and identically at 16dacbc for release 1.1), built from the frozen RTL with the changes after the freeze (Iwan-WPD specification, Changes after
 the freeze), or names the run that made it.
 
 Views
@@ -564,11 +564,11 @@ Measured figures
      - 35.6 ps at TT (limit 60 ps)
      - release run (f6b54e2)
    * - power over the workload's busy window
-     - 280.1 mW, of which 57.0 mW in standard cells and 223.1 mW in the macros (an estimate)
-     - release run (f6b54e2), bench ``test=workload``
+     - 283.5 mW, of which 60.3 mW in standard cells and 223.2 mW in the macros (an estimate)
+     - release 1.1 run (16dacbc), bench ``test=workload``
    * - standard-cell power when idle
-     - 3.57 mW, 6.3% of full load (6.3% also in the workload's own idle window)
-     - idle power runs on the release layout (f6b54e2)
+     - 3.57 mW, 5.9% of full load (5.9% also in the workload's own idle window)
+     - idle power runs of release 1.1 (16dacbc)
    * - static drop on ``VDD`` and ``VSS``
      - 1.61% and 1.72%
      - release run (f6b54e2)
@@ -615,7 +615,7 @@ These figures rest on views that are not characterized, so they are estimates.
      - rests on
    * - timing through the SRAM macros, and the margin of the retire latency
      - The macros' typical-only Liberty views, derated by 10% at sign-off.
-   * - macro power, 223.1 mW over the busy window
+   * - macro power, 223.2 mW over the busy window
      - The same typical-only views.
    * - drop on every rail
      - The standard cells' power from the workload, with the macros at the power given for the

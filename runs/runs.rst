@@ -196,3 +196,63 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not routed
      - not recorded
      - Mutants at seeds 1 to 3
+   * - release 1.0 run, ``make signoff --release``
+     - f6b54e2
+     - whole sign-off (6,710 s at ``-j 4``), 28 checks pass, record fails
+     - +14.8
+     - 0
+     - +7.5
+     - not recorded
+     - 0
+     - 68,808 (die)
+     - Release 1.0
+   * - mutants, seeds 1 to 3, after the retaken-slot cases
+     - d268b42
+     - sign-off mutants check: 29 of 30, 27 of 30, 25 of 30 (seed 3 misses by one)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Mutants at seeds 1 to 3 (Cases for retaken slots and heads returned last)
+   * - whole sign-off with ``--record``
+     - ffffeaf
+     - whole sign-off (6,930 s at ``-j 8``), 28 checks pass, record fails on the stale pending row
+     - +14.8
+     - 0
+     - +7.5
+     - not recorded
+     - 0
+     - 68,808 (die)
+     - Release 1.1
+   * - CI from a fresh clone
+     - 16dacbc
+     - ``.ci/run``, 17 min 52 s wall with other runs on the machine
+     - flow: met
+     - 0
+     - met
+     - not judged
+     - 0
+     - not recorded
+     - Release 1.1
+   * - release 1.1 run, ``make signoff --release``
+     - 16dacbc
+     - whole sign-off (7,307 s at ``-j 8``), SIGNOFF PASS with 30 checks; own checks pass
+     - +14.8
+     - 0
+     - +7.5
+     - not recorded
+     - 0
+     - 68,808 (die)
+     - Release 1.1
+   * - mutants, default draw, after the position queue case
+     - a1fc264
+     - sign-off mutants check, 27 of 30 and 19 of 20 (26 of 30 at 16dacbc)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Mutants at seeds 1 to 3 (Default draw and the position queue room)
