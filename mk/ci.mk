@@ -1,6 +1,6 @@
 # Continuous integration and sign-off
 
-CI_STEPS     := ci-tests ci-function ci-flow ci-early ci-floorplan ci-eqcheck
+CI_STEPS     := ci-tests ci-function ci-flow ci-early ci-floorplan ci-equivalence
 PLACED_DEF    = $(FLOW_RESULTS)/3_place.def
 SIGNOFF_OUT  := $(BUILD)/signoff
 
@@ -36,8 +36,8 @@ ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk --pending signoff/pending
 
 # The last netlist of the flow against the RTL: the routed layout after the hold repair
-ci-eqcheck:
-	$(MAKE) --no-print-directory eqcheck EQUIVALENCE_DB=$(FLOW_RESULTS)/5_route.odb
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DB=$(FLOW_RESULTS)/5_route.odb
 
 # The whole sign-off run on the routed block, then the project's own checks
 ROUTED_DEF      = $(FLOW_RESULTS)/6_final.def

@@ -18,11 +18,13 @@ FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ab
 KEEP_SYNTH     = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 STAGE_DEF      = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).def $(call LAYOUT_SCRIPT,flow/write_def.tcl)
 
-# Content stamps: a stage is redone when the hash of its own scripts differs from that of its last good run.
+# Content stamps: a stage is redone when the hash of its own inputs differs from that of its last good run.
 # The flow itself decides by file dates, and its step rules do not list the hooks, so the first result of a
-# stage whose scripts changed is removed; the flow then redoes that step and every later one.
+# stage whose inputs changed is removed; the flow then redoes that step and every later one. The netlist is
+# an input of the floorplan, and its first result is the netlist's database, because the copied netlist is
+# marked old (KEEP_SYNTH) and would never make the flow read a new one.
 STAMPS        := $(FLOW_RESULTS)/stamps
-INPUTS_floorplan = flow/config.mk constraints/flow.sdc $(SENSOR_VIEWS) flow/geometry.tcl flow/pins.tcl \
+INPUTS_floorplan = $(NETLIST) flow/config.mk constraints/flow.sdc $(SENSOR_VIEWS) flow/geometry.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_post.tcl flow/bumps.tcl \
                    flow/sensor_keepout.tcl flow/pdn_vias.tcl
 INPUTS_place     = flow/place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/port_check.tcl
@@ -32,10 +34,10 @@ INPUTS_eco       = tools/eco.tcl flow/timing_summary.tcl flow/config.mk $(FLOW_R
 INPUT_HASH       = cat $(INPUTS_$(1)) | sha256sum | cut -d' ' -f1
 CHECK_STAMP      = mkdir -p $(STAMPS); \
                    if [ "$$($(call INPUT_HASH,$(1)))" != "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
-                     echo "$(1): scripts changed, redoing it"; rm -f $(FLOW_RESULTS)/$(2); fi
+                     echo "$(1): inputs changed, redoing it"; rm -f $(FLOW_RESULTS)/$(2); fi
 WRITE_STAMP      = $(call INPUT_HASH,$(1)) > $(STAMPS)/$(1)
 
-.PHONY: synth floorplan place place_report cts grt route eco final views flow_ci eqcheck ir_estimate
+.PHONY: synth floorplan place place_report cts grt route eco final views flow_ci equivalence ir_estimate
 
 # Synthesize at the slow corner
 synth: $(SYNTH_DIR)/iwan_wpd.v
@@ -50,7 +52,7 @@ $(SYNTH_DIR)/iwan_wpd.v: $(RTL_FILES) constraints/flow.sdc $(SYNTH_SCRIPT) $(SEN
 # The netlist is copied only when its content differs, so that a synthesis rerun with the same result keeps the layout.
 floorplan: $(NETLIST)
 	cmp -s $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || $(FLOW_MAKE) $(abspath $(FLOW_RESULTS)/1_2_yosys.v)
-	$(call CHECK_STAMP,floorplan,2_1_floorplan.odb)
+	$(call CHECK_STAMP,floorplan,1_synth.odb)
 	$(FLOW_MAKE) $(KEEP_SYNTH) floorplan
 	$(call WRITE_STAMP,floorplan)
 	$(call STAGE_DEF,2_floorplan)
@@ -83,13 +85,15 @@ route: grt
 
 # Hold repair on the routed layout: from the router's result to the one that the final stage reads
 # It is redone only when the routed layout or its scripts change, and its result replaces the flow's 5_route.odb.
+# A route that is redone with the same result writes the router's layout over 5_route.odb again, so the kept
+# repair is copied back whenever the two differ.
 eco: route
 	@$(call CHECK_STAMP,eco,5_4_eco.odb)
 	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \
 	  $(FLOW_MAKE) $(KEEP_SYNTH) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	  $(call WRITE_STAMP,eco); \
 	else echo "eco: routed layout and scripts unchanged"; fi
+	cmp -s $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb || cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 
 # Final report with parasitics for each corner, the final DEF and the GDS
 final: eco
@@ -118,9 +122,9 @@ flow_ci: eco
 # The reference comes first, because a read past the end of an array in its findings stops the job.
 EQUIVALENCE_DB     ?= $(FLOW_RESULTS)/6_final.odb
 EQUIVALENCE_STAGES ?= $(SYNTH_DIR)/stages
-EQUIVALENCE_DIR    ?= $(FLOW_WORK)/eqcheck
+EQUIVALENCE_DIR    ?= $(FLOW_WORK)/equivalence
 
-eqcheck: $(EQUIVALENCE_DB)
+equivalence: $(EQUIVALENCE_DB)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	LAYOUT_DB=$(EQUIVALENCE_DB) LAYOUT_NETLIST=$(EQUIVALENCE_DIR)/final.v $(call LAYOUT_SCRIPT,flow/write_netlist.tcl)
 	$(call EQUIVALENCE_REF,$(EQUIVALENCE_DIR))

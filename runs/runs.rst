@@ -256,3 +256,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not routed
      - not recorded
      - Mutants at seeds 1 to 3 (Default draw and the position queue room)
+   * - flow in a kept build folder, after a netlist change
+     - ff832df + stage rule changes
+     - GDS; final layout differed from a clean build's until the hold repair was copied back
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 68,808 (die)
+     - Reused build folder
