@@ -30,3 +30,12 @@ if {[llength $corners] > 1} {
 } else {
     write_timing_model -library_name timing_case $::env(CASE_VIEW)
 }
+
+# Drop the writer's stamp line, which names the tool and its build
+set handle [open $::env(CASE_VIEW)]
+set text [read $handle]
+close $handle
+regsub {^/\* generated-by:[^\n]*\n} $text {} text
+set handle [open $::env(CASE_VIEW) w]
+puts -nonewline $handle $text
+close $handle

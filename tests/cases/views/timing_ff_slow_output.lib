@@ -1,4 +1,3 @@
-/* generated-by: laypnr 0.25.0 source=a6fef608b6be */
 library (timing_case) {
   comment : "";
   /* Early times stand in the groups with an sdf_cond. */
