@@ -131,9 +131,10 @@ lie in different sets. Both bank counts have 40 macros and 2,048 entries.
 
 Each set (at 8 banks, the bank's one set) takes one access a cycle, a read or a write. At 4 banks a
 bank can therefore read one set and write the other in the same cycle. A retire read always wins in
-its own set. Each bank has a write queue of two entries, which drains in any order. In each cycle at
-most one entry leaves it, the oldest that can go: an entry that is stale is dropped, and a live entry
-is written if its set is not being read and no head of the bank retires by timeout in that cycle.
+its own set. Each bank has a write queue of two entries. In each cycle at most one entry leaves it,
+the oldest that can go: an entry that is stale is dropped, and a live entry is written if its set is
+not being read and no head of the bank retires by timeout in that cycle. An entry that cannot go does
+not hold back the younger one, so the queue can drain out of order.
 When the queue has been full for two consecutive cycles with both entries for one set, the retire
 reads of that set are held back, so one entry drains in the next cycle unless a head of the bank
 retires by timeout, and reads of the other set go on. The hold waits for the second full cycle
@@ -1190,3 +1191,9 @@ the starting utilization rises from 56.1% to 56.7%.
      - In test mode the reset is taken from the synchronizer's first stage instead of the pin.
      - The bypass made a combinational path from ``rst_n`` to every handshake output in test mode,
        which missed its bound by 107 ps across the die in the same trial layout.
+   * - ``rob_bank``
+     - An assertion checks that, of two write queue entries that can both leave, the one queued first
+       goes. It adds no logic, and synthesis gives the same netlist, file for file.
+     - The mutants check kept a change that holds the queue's choice of the older entry at 1, because
+       the order of two queued writes shows only as latency at the ports. The bench fails on that
+       change in 10 of its 12 runs with the assertion in place (run record Mutants at seeds 1 to 3).

@@ -222,6 +222,10 @@ module rob_bank
     if (checks_on && !rst && push) begin
       assert (!(&entry_valid));
     end
+    // with both entries free to leave, the one queued first goes
+    if (checks_on && !rst && (&candidate)) begin
+      assert (pick == first);
+    end
   end
 
 endmodule

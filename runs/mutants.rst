@@ -392,3 +392,20 @@ Not done: a port-visible check of the set hold rule. Iwan-WPD interface, Request
 that reads of a set wait only while the bank's write queue has been full for two cycles with both
 entries for that set, but the queue's contents are not visible at the ports, so a check would need
 a cycle-exact model of every bank's write queue.
+
+The drain order asserted
+------------------------
+
+The order in which a bank's write queue drains shows at the ports only as latency, so no bench case
+catches survivor 1 of the default draw (bank 3's ``oldest`` held at 1). Iwan-WPD specification,
+Ring, banks and macros, states the rule: of the entries that can leave, the oldest goes. The bank now
+asserts it: when both entries can leave, the one queued first must go. The assertion adds no logic,
+and synthesis gave the same netlist as before, file for file (MD5 4c129209).
+
+``signoff run signoff/iwan_wpd.toml --only bench -j 4`` passes 17 of 17 items with the figures of
+the record. On a copy of the RTL with ``oldest`` held at 1 and the assertion kept, built in the build
+folder and not committed, the same check fails 10 of its 12 runs on the assertion, in every bank. The
+mutants check takes assertions out of the design that it mutates, so the change still survives
+there: ``--only design,coverage,mutants -j 4`` after the change passed with the same draw, 27 of 30
+in the general draw (1 set aside) and 19 of 20 in the control draw (1 proved equivalent), and the
+same four survivors (1, 13, 24 and 108).
