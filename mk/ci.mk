@@ -71,4 +71,5 @@ signoff-own: idle-power
 	$(PYTHON) scripts/scan_shift.py --netlist $(ROUTED_NETLIST) --threads 4 --work $(BUILD)/checks/scan
 	$(MAKE) --no-print-directory sensor-views-check
 	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory aclk-offset
 	$(MAKE) --no-print-directory views-check

@@ -1,11 +1,19 @@
-# Clock tree figures
+# Clock tree figures and the aclk offset
 
-CLOCK_LAYOUT ?= $(FLOW_RESULTS)
-CLOCK_WORK   ?= $(BUILD)/checks/clocks
+CLOCK_LAYOUT  ?= $(FLOW_RESULTS)
+CLOCK_WORK    ?= $(BUILD)/checks/clocks
+OFFSET_LAYOUT ?= $(FLOW_RESULTS)
+OFFSET_WORK   ?= $(BUILD)/checks/aclk_offset
 
-.PHONY: clock-report
+.PHONY: clock-report aclk-offset
 
 # Insertion delay, skew and clock-pin slew of each clock and gate group, both modes at SS and FF
 clock-report:
 	$(PYTHON) scripts/clock_trees.py --layout $(CLOCK_LAYOUT) --work $(CLOCK_WORK) --jobs 4 \
 	  --table $(CLOCK_WORK)/clock_trees.rst
+
+# Setup and hold between the two clocks and over all paths in mode func, with aclk 10 ps early and late at its
+# port, at SS and FF
+aclk-offset:
+	$(PYTHON) scripts/aclk_offset.py --netlist $(OFFSET_LAYOUT)/6_final.v --spef '$(VIEWS_DIR)/iwan_wpd_{corner}.spef' \
+	  --sdc constraints/func.sdc --libs ss $(LIBS_ss) --libs ff $(LIBS_ff) --work $(OFFSET_WORK) --threads 4
