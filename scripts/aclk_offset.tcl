@@ -183,8 +183,8 @@ foreach clock [list $master $shifted] {
 
 # Shift the second clock at its port by each offset and time the paths between the clocks and all paths
 # A source latency moves every edge of the clock at its port, early and late alike, and leaves the edge pairs
-# between the two clocks as they are. It is set on the generated clock itself, because one on the master would pass
-# to it as well, and it replaces any that the constraints set, which the arrivals as read show.
+# between the two clocks as they are, where a changed waveform would let the timer pair other edges. It replaces any
+# source latency that the constraints set on the clock, which the arrivals as read show.
 foreach shift $shifts {
   run { set_clock_latency -source $shift [get_clocks $shifted] }
   foreach clock [list $master $shifted] {
