@@ -263,10 +263,13 @@ with the two clocks exactly in phase at its pins, and you must deliver them that
      - Every rising edge of ``aclk`` coincides with a rising edge of ``clk``.
    * - offset
      - At most 10 ps either way. An offset adds to the skew of every path between the two
-       domains. In the release run (f6b54e2) every check in mode ``func`` had at least +10.4 ps of
-       slack, apart from two hold checks at the write data of color macros in banks 1 and 2 (+7.5
-       and +10.0 ps at FF), whose input cones hold ``clk`` registers alone. An offset within 10 ps
-       therefore fails no path. A larger offset has not been timed.
+       domains. With ``aclk`` 10 ps late and 10 ps early at its pin in mode ``func``, the worst
+       slack between the two clocks was +327.9 ps for setup at SS and +23.5 ps for hold at FF
+       (from ``aclk`` to ``clk``, with ``aclk`` early), and the worst of all paths stayed at
+       +9.4 ps for setup at SS and +9.9 ps for hold at FF. These figures come from the project's
+       aclk offset check (``make aclk-offset``) at a716a13, on the layout of ff832df whose final
+       DEF has an MD5 sum starting 61309cc6 (run record aclk offset at the pins). A larger offset
+       has not been timed.
    * - insertion delay
      - Nothing to do. The block builds its ``aclk`` tree to the insertion delay of its ``clk``
        tree (Measured figures).

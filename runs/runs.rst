@@ -266,3 +266,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not recorded
      - 68,808 (die)
      - Reused build folder
+   * - aclk offset check, ``make aclk-offset``, ``aclk`` 10 ps late and early
+     - a716a13 (layout of ff832df)
+     - own check on the routed layout, mode ``func`` at SS and FF (229 s on 4 threads), pass
+     - +9.4 (+327.9 between the clocks)
+     - 0
+     - +9.9 at FF (+23.5 between the clocks)
+     - not judged
+     - not judged
+     - not recorded
+     - aclk offset at the pins
