@@ -157,7 +157,7 @@ def main():
     arguments = parser.parse_args()
     corners = [entry[0].lower() for entry in arguments.libs]
     libraries = {entry[0].lower(): entry[1:] for entry in arguments.libs}
-    if len(set(corners)) != len(corners) or any(not files_ for files_ in libraries.values()):
+    if len(set(corners)) != len(corners) or any(not listed for listed in libraries.values()):
         raise files.CheckError("give each corner once with --libs CORNER FILE...")
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
