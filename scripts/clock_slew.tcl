@@ -50,7 +50,16 @@ if {[info exists ::env(SLEW_LIBS)]} {
 } else {
   set platform [setting FLOW_HOME ""]/platforms/asap7/lib/NLDM
   set views [file normalize [file dirname [info script]]/../views]
-  set libraries [lsort [glob $platform/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_2*.lib*]]
+  # Keep the oldest release of each cell group, which the flow reads: one group has two
+  set libraries {}
+  set groups {}
+  foreach library [lsort [glob $platform/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_2*.lib*]] {
+    regexp {asap7sc7p5t_(.*)_nldm_} [file tail $library] -> group
+    if {$group ni $groups} {
+      lappend groups $group
+      lappend libraries $library
+    }
+  }
   lappend libraries $platform/fakeram_256x64.lib $platform/fakeram7_256x32.lib \
     $views/tsense_[string tolower $corner].lib
 }

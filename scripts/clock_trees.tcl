@@ -43,7 +43,16 @@ set lefs [setting CLOCK_LEFS [list \
 if {[info exists ::env(CLOCK_LIBS)] && $::env(CLOCK_LIBS) ne ""} {
   set libraries $::env(CLOCK_LIBS)
 } else {
-  set libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_2*.lib*]]
+  # Keep the oldest release of each cell group, which the flow reads: one group has two
+  set libraries {}
+  set groups {}
+  foreach library [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_2*.lib*]] {
+    regexp {asap7sc7p5t_(.*)_nldm_} [file tail $library] -> group
+    if {$group ni $groups} {
+      lappend groups $group
+      lappend libraries $library
+    }
+  }
   lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib \
     $views/tsense_[string tolower $corner].lib
 }
