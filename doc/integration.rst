@@ -6,7 +6,7 @@ eight shader cores and blend, with its registers on the AXI4-Lite bus at half th
 carries a thermal sensor with a supply of its own. This guide gives what you need to place, connect,
 feed and time the block in the chip. The ports and registers are specified in Iwan-WPD interface,
 and the design in Iwan-WPD specification. Every figure here comes from the release layout (built at f6b54e2,
-and identically at 16dacbc for release 1.1), built from the frozen RTL with the changes after the freeze (Iwan-WPD specification, Changes after
+and identically at 16dacbc for release 1.1 and at f60ca55 for release 1.2), built from the frozen RTL with the changes after the freeze (Iwan-WPD specification, Changes after
 the freeze), or names the run that made it.
 
 Views
@@ -568,13 +568,13 @@ Measured figures
      - release run (f6b54e2)
    * - power over the workload's busy window
      - 283.5 mW, of which 60.3 mW in standard cells and 223.2 mW in the macros (an estimate)
-     - release 1.1 run (16dacbc), bench ``test=workload``
+     - release 1.1 (16dacbc) and 1.2 (f60ca55) runs, bench ``test=workload``
    * - standard-cell power when idle
      - 3.57 mW, 5.9% of full load (5.9% also in the workload's own idle window)
-     - idle power runs of release 1.1 (16dacbc)
+     - idle power runs of releases 1.1 (16dacbc) and 1.2 (f60ca55)
    * - static drop on ``VDD`` and ``VSS``
-     - 1.61% and 1.72%
-     - release run (f6b54e2)
+     - 1.61% and 1.76%, with the power of the workload's busy window above
+     - release 1.2 run (f60ca55)
    * - static drop on ``VDDTS``
      - 0.090% (sign-off), 0.086% (project's own script)
      - release run and release layout (f6b54e2)

@@ -276,3 +276,23 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not judged
      - not recorded
      - aclk offset at the pins
+   * - release 1.2 run, ``make signoff --release``
+     - f60ca55
+     - whole sign-off (7,096 s at ``-j 8``), SIGNOFF PASS with 30 checks; own checks pass
+     - +14.8
+     - 0
+     - +7.5
+     - not recorded
+     - 0
+     - 68,808 (die)
+     - Release 1.2
+   * - aclk offset check on the release 1.2 build
+     - 78b0f73 (layout of f60ca55)
+     - own check, pass (243 s)
+     - +9.4 (+327.9 between the clocks)
+     - 0
+     - +9.9 at FF (+23.5 between the clocks)
+     - not judged
+     - not judged
+     - not recorded
+     - Release 1.2
