@@ -296,3 +296,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not judged
      - not recorded
      - Release 1.2
+   * - CI from a fresh clone
+     - 78b0f73
+     - ``.ci/run`` with an empty ``HOME``, 15 min 58 s wall, 6 of 6 steps pass
+     - flow: met
+     - 0
+     - met
+     - not judged
+     - 0
+     - not recorded
+     - Release 1.2
