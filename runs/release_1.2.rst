@@ -113,6 +113,9 @@ was run afterwards with ``make aclk-offset`` from 78b0f73 on this release's buil
 passed with the figures of run record aclk offset at the pins: with ``aclk`` 10 ps late or early
 the worst slack between the two clocks is +327.9 ps for setup at SS and +23.5 ps for hold at FF.
 
+``.ci/run`` from a fresh clone at 78b0f73, after the release records, with an empty ``HOME``, passed
+its six steps in 15 min 58 s.
+
 Not run
 -------
 
