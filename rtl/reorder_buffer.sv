@@ -94,6 +94,7 @@ module reorder_buffer
   logic [3:0][WRAP_BITS-1:0]           bus_wrap;
   logic [3:0][COLOR_BITS-1:0]          bus_color;
   logic [NUM_BANKS-1:0][3:0]           bank_grant;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]  grant_row;
   logic [3:0]                          wrap_drop;
 
   // banks
@@ -177,6 +178,7 @@ module reorder_buffer
     .bus_wrap       (bus_wrap),
     .bus_color      (bus_color),
     .bank_grant     (bank_grant),
+    .grant_row      (grant_row),
     .bank_request   (bank_request),
     .tag_drop       (tag_drop),
     .wrap_drop      (wrap_drop),
@@ -200,9 +202,9 @@ module reorder_buffer
       .clk           (clk_bank[b]),
       .rst           (rst),
       .active        (en_bank[b]),
-      .bus_entry     (bus_entry),
       .bus_color     (bus_color),
       .grant         (bank_grant[b]),
+      .grant_row     (grant_row[b]),
       .request       (bank_request[b]),
       .count         (bank_count[b]),
       .set_full      (set_full[b]),
@@ -355,6 +357,10 @@ module reorder_buffer
         current = reclaim[NUM_BITS-1:ENTRY_BITS] + WRAP_BITS'(bus_entry[j] < reclaim[ENTRY_BITS-1:0]);
         if (checks_on && !rst && bank_grant[b][j] && !ready[bus_entry[j]]) begin
           assert (bus_wrap[j] == current);
+        end
+        // the row registered a cycle ahead is that of the granted bus
+        if (checks_on && !rst && bank_grant[b][j]) begin
+          assert (grant_row[b] == bus_entry[j][ENTRY_BITS-1:BANK_BITS]);
         end
       end
     end

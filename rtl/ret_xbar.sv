@@ -4,6 +4,7 @@ module ret_xbar
 #(
   parameter int NUM_BANKS = 4,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int ROW_BITS = ENTRY_BITS - BANK_BITS,
   localparam int NUM_BITS = ENTRY_BITS + WRAP_BITS
 ) (
   input  logic                                 clk,
@@ -23,6 +24,7 @@ module ret_xbar
   output logic [3:0][WRAP_BITS-1:0]            bus_wrap,
   output logic [3:0][COLOR_BITS-1:0]           bus_color,
   output logic [NUM_BANKS-1:0][3:0]            bank_grant,
+  output logic [NUM_BANKS-1:0][ROW_BITS-1:0]   grant_row,
   output logic [NUM_BANKS-1:0]                 bank_request,
   output logic [3:0]                           tag_drop,
   output logic [3:0]                           wrap_drop,
@@ -50,6 +52,30 @@ module ret_xbar
   logic [NUM_BANKS-1:0][NUM_BUSES-1:0]  request;
   logic [NUM_BANKS-1:0]                 room;
   logic                                 busy_next;
+  logic [NUM_BUSES-1:0]                 valid_next;
+  logic [NUM_BUSES-1:0]                 ok_next;
+  logic [NUM_BUSES-1:0]                 reused_next;
+  logic [NUM_BUSES-1:0][ENTRY_BITS-1:0] entry_next;
+  logic [NUM_BUSES-1:0][NUM_BUSES-1:0]  ahead_next;
+  logic [NUM_BANKS-1:0][ROW_BITS-1:0]   row_next;
+
+  // the bus that a bank grants, if it has room: the first requester in the rotation
+  function automatic logic [NUM_BUSES-1:0] winner(input logic [NUM_BUSES-1:0] valid,
+                                                  input logic [NUM_BUSES-1:0] ok,
+                                                  input logic [NUM_BUSES-1:0] reused,
+                                                  input logic [NUM_BUSES-1:0][ENTRY_BITS-1:0] entry,
+                                                  input logic [NUM_BUSES-1:0][NUM_BUSES-1:0] order,
+                                                  input int bank);
+    logic [NUM_BUSES-1:0] asking;
+    logic [NUM_BUSES-1:0] first;
+    for (int j = 0; j < NUM_BUSES; j++) begin
+      asking[j] = valid[j] & ok[j] & ~reused[j] & (entry[j][BANK_BITS-1:0] == BANK_BITS'(bank));
+    end
+    for (int j = 0; j < NUM_BUSES; j++) begin
+      first[j] = asking[j] & ~|(asking & order[j]);
+    end
+    return first;
+  endfunction
 
   // pick link k or k+4 for each bus, alternating when both wait
   always_comb begin
@@ -106,9 +132,7 @@ module ret_xbar
         request[b][j] = bus_valid[j] & bus_ok[j] & ~bus_reused[j] & (bus_entry[j][BANK_BITS-1:0] == BANK_BITS'(b));
       end
       bank_request[b] = |request[b];
-      for (int j = 0; j < NUM_BUSES; j++) begin
-        bank_grant[b][j] = request[b][j] & room[b] & ~|(request[b] & ahead[j]);
-      end
+      bank_grant[b] = winner(bus_valid, bus_ok, bus_reused, bus_entry, ahead, b) & {NUM_BUSES{room[b]}};
     end
     for (int j = 0; j < NUM_BUSES; j++) begin
       tag_drop[j] = bus_valid[j] & bus_parity[j];
@@ -120,6 +144,49 @@ module ret_xbar
     end
   end
 
+  // next state of the bus registers
+  always_comb begin
+    for (int j = 0; j < NUM_BUSES; j++) begin
+      valid_next[j] = ~rst & (bus_free[j] ? load[j] : bus_valid[j]);
+      ok_next[j] = load[j] ? (~load_parity[j] & load_wrap_ok[j]) : bus_ok[j];
+      // Mark a waiting beat whose wrap no longer matches in a register of
+      // its own, so that synthesis does not share one compare between the
+      // link check and this one behind the load select.
+      reused_next[j] = ~load[j] & (bus_reused[j] | ~bus_wrap_ok[j]);
+      entry_next[j] = load[j] ? load_data[j][COLOR_BITS +: ENTRY_BITS] : bus_entry[j];
+      for (int i = 0; i < NUM_BUSES; i++) begin
+        if (rst) begin
+          ahead_next[j][i] = (i < j);
+        end else if (|bus_valid) begin
+          ahead_next[j][i] = ahead[(j + NUM_BUSES - 1) % NUM_BUSES][(i + NUM_BUSES - 1) % NUM_BUSES];
+        end else begin
+          ahead_next[j][i] = ahead[j][i];
+        end
+      end
+    end
+  end
+
+  // Register the row of the bus that each bank will take in the next cycle,
+  // from the next state of the buses. The bank then looks up one ready bit
+  // from this register instead of one for each bus, and the grant stays off
+  // the lookup's address.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic [NUM_BUSES-1:0] next_grant;
+      next_grant = winner(valid_next, ok_next, reused_next, entry_next, ahead_next, b);
+      row_next[b] = '0;
+      for (int j = 0; j < NUM_BUSES; j++) begin
+        if (next_grant[j]) begin
+          row_next[b] = row_next[b] | entry_next[j][ENTRY_BITS-1:BANK_BITS];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_row <= row_next;
+  end
+
   // load the bus registers
   always_ff @(posedge clk) begin
     for (int j = 0; j < NUM_BUSES; j++) begin
@@ -128,43 +195,24 @@ module ret_xbar
         bus_wrap[j] <= load_data[j][COLOR_BITS + ENTRY_BITS +: WRAP_BITS];
         bus_color[j] <= load_data[j][COLOR_BITS-1:0];
         bus_parity[j] <= load_parity[j];
-        bus_ok[j] <= ~load_parity[j] & load_wrap_ok[j];
+        bus_ok[j] <= ok_next[j];
       end
     end
   end
 
-  // Mark a waiting beat whose wrap no longer matches in a register of its
-  // own, so that synthesis does not share one compare between the link
-  // check and this one behind the load select.
   always_ff @(posedge clk) begin
-    for (int j = 0; j < NUM_BUSES; j++) begin
-      bus_reused[j] <= ~load[j] & (bus_reused[j] | ~bus_wrap_ok[j]);
-    end
+    bus_reused <= reused_next;
   end
 
   always_ff @(posedge clk) begin
+    bus_valid <= valid_next;
+    ahead <= ahead_next;
     if (rst) begin
-      bus_valid <= '0;
       prefer_high <= '0;
-      for (int j = 0; j < NUM_BUSES; j++) begin
-        for (int i = 0; i < NUM_BUSES; i++) begin
-          ahead[j][i] <= (i < j);
-        end
-      end
     end else begin
       for (int j = 0; j < NUM_BUSES; j++) begin
-        if (bus_free[j]) begin
-          bus_valid[j] <= load[j];
-        end
         if (link_valid[j] && link_valid[j + NUM_BUSES] && bus_free[j]) begin
           prefer_high[j] <= ~pick_high[j];
-        end
-      end
-      if (|bus_valid) begin
-        for (int j = 0; j < NUM_BUSES; j++) begin
-          for (int i = 0; i < NUM_BUSES; i++) begin
-            ahead[j][i] <= ahead[(j + NUM_BUSES - 1) % NUM_BUSES][(i + NUM_BUSES - 1) % NUM_BUSES];
-          end
         end
       end
     end

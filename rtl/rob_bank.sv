@@ -12,9 +12,9 @@ module rob_bank
   output logic                             active,
 
   // return buses and this bank's grants
-  input  logic [3:0][ENTRY_BITS-1:0]       bus_entry,
   input  logic [3:0][COLOR_BITS-1:0]       bus_color,
   input  logic [3:0]                       grant,
+  input  logic [ROW_BITS-1:0]              grant_row,
   input  logic                             request,
   output logic [1:0]                       count,
   output logic [1:0]                       set_full,
@@ -61,7 +61,6 @@ module rob_bank
   logic [ROW_BITS-1:0]   push_row;
   logic [COLOR_BITS-1:0] push_color;
   logic                  push_stale;
-  logic [3:0]            bus_stale;
   logic                  oldest;
   logic [1:0]            candidate;
   logic                  pick;
@@ -76,14 +75,13 @@ module rob_bank
   logic [SLICE_BITS-1:0] slice_data [SLICES];
   logic [SETS-1:0]       data_set;
 
-  // take the granted bus
+  // take the granted bus, whose row the crossbar registered a cycle ahead
   always_comb begin
     push = |grant;
-    push_row = '0;
+    push_row = grant_row;
     push_color = '0;
     for (int j = 0; j < 4; j++) begin
       if (grant[j]) begin
-        push_row = push_row | bus_entry[j][ENTRY_BITS-1:BANK_BITS];
         push_color = push_color | bus_color[j];
       end
     end
@@ -94,15 +92,7 @@ module rob_bank
   // watch this bank's own sets, which are the only ones for its entries.
   // A stale entry has been written, retired or allocated again since the
   // return check, so it is dropped and never reaches the macro.
-  // Each bus's ready bit is looked up from its bus register, so that the
-  // grant selects only among the results and not the lookup's address.
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      bus_stale[j] = ready_row[bus_entry[j][ENTRY_BITS-1:BANK_BITS]] | (set_valid & (set_row == bus_entry[j][ENTRY_BITS-1:BANK_BITS]));
-    end
-  end
-
-  assign push_stale = |(grant & bus_stale);
+  assign push_stale = ready_row[grant_row] | (set_valid & (set_row == grant_row));
 
   // drain the oldest entry that can leave: a stale one is dropped, a
   // live one is written when its set is not being read

@@ -83,14 +83,19 @@ module scoreboard
   // flag refill for the slots that advanced in the last cycle
   logic                  refill_a_valid;
   logic [SLOT_BITS-1:0]  refill_a_slot;
-  logic [ENTRY_BITS-1:0] refill_a2_entry;
-  logic [ENTRY_BITS-1:0] refill_a3_entry;
+  logic [ENTRY_BITS-2:0] refill_a_even;
+  logic [ENTRY_BITS-2:0] refill_a_odd;
+  logic                  refill_a_swap;
   logic                  refill_c_valid;
   logic [SLOT_BITS-1:0]  refill_c_slot;
   logic [ENTRY_BITS-1:0] refill_c3_entry;
   logic                  refill_a2;
   logic                  refill_a3;
   logic                  refill_c3;
+  logic [NUM_ENTRIES/2-1:0] ready_even;
+  logic [NUM_ENTRIES/2-1:0] ready_odd;
+  logic                  refill_even;
+  logic                  refill_odd;
 
   // retire room and allocation end
   logic                   credit_ok;
@@ -159,8 +164,20 @@ module scoreboard
   assign slot_busy = busy;
 
   // select the refill ready bits from registered addresses
-  assign refill_a2 = ready[refill_a2_entry];
-  assign refill_a3 = ready[refill_a3_entry];
+  // Lane 0 refills two neighbouring entries, one even and one odd, so each
+  // comes from a select over its half of the array and the two results swap
+  // when head+2 is odd.
+  always_comb begin
+    for (int i = 0; i < NUM_ENTRIES / 2; i++) begin
+      ready_even[i] = ready[2 * i];
+      ready_odd[i] = ready[2 * i + 1];
+    end
+  end
+
+  assign refill_even = ready_even[refill_a_even];
+  assign refill_odd = ready_odd[refill_a_odd];
+  assign refill_a2 = refill_a_swap ? refill_odd : refill_even;
+  assign refill_a3 = refill_a_swap ? refill_even : refill_odd;
   assign refill_c3 = ready[refill_c3_entry];
 
   // build each slot's ready window
@@ -416,8 +433,10 @@ module scoreboard
       rq_timeout0 <= timeout_a;
       rq_entry1 <= rq_entry1_next;
       refill_a_slot <= slot_a;
-      refill_a2_entry <= refill_a2_next;
-      refill_a3_entry <= refill_a3_next;
+      // the even one of head+2 and head+3 is pair (head+3)/2, the odd one pair (head+2)/2
+      refill_a_even <= refill_a3_next[ENTRY_BITS-1:1];
+      refill_a_odd <= refill_a2_next[ENTRY_BITS-1:1];
+      refill_a_swap <= refill_a2_next[0];
     end
     if (lane1_other) begin
       refill_c_slot <= slot_c;
@@ -554,6 +573,10 @@ module scoreboard
   always_ff @(posedge clk) begin
     if (checks_on && !rst && (|(oldest_busy & flag0 & ~blocked0)) && credit_ok) begin
       assert (|(pick_a & oldest_busy));
+    end
+    // lane 0 takes one slot, so its refill entries are neighbours
+    if (checks_on && !rst && issue) begin
+      assert ($onehot(pick_a));
     end
   end
 
