@@ -1161,7 +1161,8 @@ Each change below keeps the behaviour at the ports in functional mode. The bench
 with the changes, and the routed netlist is proved equal to the changed RTL. Together they bring
 synthesis to 83,544 cells (17,904 registers) and 11,780 um2 of standard cells, from 79,746 cells and
 11,380 um2, almost all of it in the twelve added ready-bit selects. The outline stays as frozen, so
-the starting utilization rises from 56.1% to 56.7%.
+the starting utilization rises from 56.1% to 56.7%. The area recovery in the last row brings
+synthesis back to 79,206 cells (17,939 registers) and the starting utilization to 55.8%.
 
 .. list-table::
    :header-rows: 1
@@ -1197,3 +1198,14 @@ the starting utilization rises from 56.1% to 56.7%.
      - The mutants check kept a change that holds the queue's choice of the older entry at 1, because
        the order of two queued writes shows only as latency at the ports. The bench fails on that
        change in 10 of its 12 runs with the assertion in place (run record Mutants at seeds 1 to 3).
+   * - ``ret_xbar``, ``rob_bank``, ``scoreboard``
+     - The return crossbar registers, for each bank, the row of the bus that the bank will take in
+       the next cycle, computed from the next state of the bus registers. The bank looks up one ready
+       bit by that row instead of one for each bus. Lane 0's refill of head+2 and head+3, one even
+       and one odd entry, reads two selects over the even and odd halves of the ready array.
+       Assertions check the registered row at every grant and that lane 0 takes one slot.
+     - The area target of 56% starting utilization in the frozen outline, which the per-bus lookup
+       had raised to 56.7%. Synthesis gives 36,604.6 um2 with the macros, from 37,181.1 um2, and the
+       floorplan check reads 55.8%. The recheck path into ``entry_stale`` now starts at the
+       registered row and has +76.1 ps at SS in the flow's final layout, +95.6 ps with the sign-off's
+       parasitics (run record Area recovery).
