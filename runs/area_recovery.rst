@@ -214,9 +214,13 @@ Not checked
 -----------
 
 Only the sign-off checks named here were run: design, bench, coverage and slack. The recheck path's
-figures are read from the two timing runs above, not from a check of the sign-off command. DRC, LVS, power,
-the IR drop, the idle ratio, the mutants and the gate-level simulation were not run on this layout,
-and neither were the project's own checks beyond the floorplan check. The starting utilization does
-not contain the scan swap, which adds 0.073 um2 to every flop (about 1,300 um2). The plan's
-description of the three 2,048-to-1 refill selects and review row DR22 still describe the selects
-before this change.
+figures are read from the two timing runs above, not from a check of the sign-off command. Of the
+project's own checks, the floorplan check, the four-state reset check on the RTL and on the
+synthesized netlist (32 control outputs known after reset) and the scan shift through the 16 chains
+of the routed netlist passed. DRC, LVS, power, the IR drop, the idle ratio, the mutants, the
+gate-level simulation and the remaining own checks were not run on this layout.
+
+The starting utilization does not contain the scan swap, which adds 0.073 um2 to every flop (about
+1,300 um2 in all). The plan's description of the three 2,048-to-1 refill selects and review row
+DR22 still describe the selects before this change, and the README's targets table still gives
+56.7%.
