@@ -20,10 +20,11 @@ Where the area was
 ------------------
 
 The per-bus ready lookup (review row DR22) gives each bank one 512-to-1 select for each of the four
-return buses, 16 in all, where one for each bank had served before the freeze. A bus's entry goes
-to one bank only, so twelve of those selects compute results that no grant uses. With the buffers
-that the ready flops and the bus entry bits need to drive them, they cost about 36 um2 each. The scoreboard's lane 0 refill read head+2 and head+3 through two full 2,048-to-1 selects,
-although the two entries are always neighbours.
+return buses, 16 in all, where the frozen RTL had one for each bank. A bus's entry goes to one bank
+only, so twelve of those selects compute results that no grant uses. With the buffers that the
+ready flops and the bus entry bits need to drive them, they cost about 36 um2 each. The
+scoreboard's lane 0 refill read head+2 and head+3 through two full 2,048-to-1 selects, although the
+two entries are always neighbours.
 
 Synthesis reports one flat netlist, so the split by unit below comes from a separate synthesis of
 each RTL version with the hierarchy kept and optimised across its borders (for this analysis only;
