@@ -27,12 +27,19 @@ read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x32.lef $sen
 # Bar the cells that the platform and the scan swap exclude
 # DFFHQx4 has no scan twin, and the *xp* cells crowd the pin tracks.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use -unless_named ICGx1_ASAP7_75t_R
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Keep registers as written, in their own polarity
 set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
+
+# Gate the clocks of registers that share an enable, 16 bits or more to a gate
+# The clock pins of registers that hold their value drew a third of the busy power. The scoreboard keeps its
+# enable multiplexers, because its enables lie on the head-advance loop. The inferred gates get scan_en on their
+# test enable in the scan swap.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except {u_rob.u_scoreboard.*}
 
 # Read the design
 read_rtl -top $top -ignore_assertions {*}$files
