@@ -33,6 +33,32 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Open the gates that synthesis inferred while scan shifts
+# Synthesis ties their test enable low, so the registers behind a closed gate would not shift. Each goes to
+# scan_en, as the gates of the clock plan have it, and a tie cell left without loads is removed.
+set opened 0
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""} }] ?*]
+foreach inst $gates {
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq "NULL" || [$net getName] eq [$scan_enable getName]} {
+        continue
+    }
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]} }]
+    if {[llength $drivers] != 1 || ![string match TIELO* [[lindex $drivers 0] getName]]} {
+        error "clock gate [$inst getName] has its test enable on [$net getName], which no low tie cell drives"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+    if {[llength [$net getITerms]] == 1} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $tie
+    }
+}
+puts "Scan swap: $opened inferred clock gates opened by scan_en"
+
 # Report flops that have no scan twin
 set others 0
 foreach inst [$block getInsts] {
