@@ -93,7 +93,16 @@ def check_utilization(design, settings, core, report, synth_area_um2):
     files.progress(f"core {core_um2:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
     if synth_area_um2 is not None:
         start = 100.0 * synth_area_um2 / core_um2
-        if abs(start - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        # A frozen outline holds the netlist to the target as a ceiling; a set utilization sizes the core about it
+        if not setting and die_setting and core_setting:
+            if start > UTILIZATION_PCT:
+                report.add("starting utilization", "MISS",
+                           f"{start:.1f}% of the frozen core from the synthesized netlist, above the {UTILIZATION_PCT:g}% target")
+            else:
+                report.add("starting utilization", "PASS",
+                           f"{start:.1f}% of the frozen core from the synthesized netlist, at most {UTILIZATION_PCT:g}% "
+                           f"(placed {placed:.1f}%)")
+        elif abs(start - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
             report.add("starting utilization", "MISS",
                        f"{start:.1f}% of the core from the synthesized netlist, target {UTILIZATION_PCT:g}%")
         else:

@@ -119,3 +119,22 @@ def test_unlisted_miss_still_fails():
                               "--settings", case("floorplan", "settings.mk"),
                               "--pending", case("floorplan", "pending_pin_sides"))
     assert code == 1
+
+
+def test_frozen_outline_holds_the_target_as_a_ceiling():
+    code, output = run_script("check_floorplan.py", "--def", case("floorplan", "good.def"),
+                              "--settings", case("floorplan", "settings_outline.mk"),
+                              "--synth", case("floorplan", "synth_small.v"))
+    assert "PASS         starting utilization: 3.7% of the frozen core" in output
+    code, output = run_script("check_floorplan.py", "--def", case("floorplan", "good.def"),
+                              "--settings", case("floorplan", "settings_outline.mk"),
+                              "--synth", case("floorplan", "synth_large.v"))
+    assert code == 1
+    assert "MISS         starting utilization: 59.7% of the frozen core" in output
+
+
+def test_set_utilization_sizes_the_core_about_the_target():
+    code, output = run_script("check_floorplan.py", "--def", case("floorplan", "good.def"),
+                              "--settings", SETTINGS, "--synth", case("floorplan", "synth_small.v"))
+    assert code == 1
+    assert "MISS         starting utilization: 3.7% of the core" in output
