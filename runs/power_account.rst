@@ -291,7 +291,67 @@ At the measured threshold ratios, the swapped cells' release 1.2 power predicts 
 0.23 mW: 0.10 mW from SLVT to RVT, 0.03 mW from LVT to RVT and 0.10 mW from SLVT to LVT. Most of
 these cells' power is switching power, which no threshold changes.
 
-The sign-off power check on this layout had not finished when this record was written.
+The sign-off power check ran once on this layout (``--only power -D results=build/recovery``,
+output in ``build/so_power``, about 16 minutes). It passed with the same bench run and window:
+
+.. code-block:: text
+
+   figures: power_mw=282.93
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (mW)
+     - release 1.2 layout
+     - after recovery
+     - change
+   * - standard cells (``power_mw`` less ``macro_power_mw``)
+     - 60.296
+     - 59.755
+     - -0.541
+   * - combinational group
+     - 25.142
+     - 24.603
+     - -0.539
+   * - sequential group
+     - 23.694
+     - 23.692
+     - -0.002
+   * - clock group
+     - 11.460
+     - 11.460
+     - 0
+   * - leakage, with the macros
+     - 5.537
+     - 5.453
+     - -0.084
+   * - setup repair buffers (account)
+     - 13.546
+     - 13.223
+     - -0.323
+   * - datapath (account)
+     - 7.951
+     - 7.824
+     - -0.127
+   * - standard-cell leakage at TT (account)
+     - 0.181
+     - 0.097
+     - -0.084
+
+The sign-off's slack and electrical checks also passed on this layout (``build/so_slack``, 745 s).
+The worst slacks equal those of release 1.2:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 743 s
+   PASS  slack        36 of 36 items passed, 745 s
+   figures: period_ns=0.952 setup_slack_ns=0.014802 hold_slack_ns=0.007546
+
+The measured saving of 0.54 mW is about twice the prediction, because the RVT cells' smaller input
+pins also lower the switching power of the nets that they load. That is 9% of the 6.0 mW that the
+release must find. The macro power and the idle ratio's idle run were not measured again on this
+layout.
 
 To wire it into the flow, run it as a stage between the routed ECO and the final report, on
 ``5_route.odb`` with its SDC. It would then write the database that the final stage reads, with a
@@ -318,6 +378,6 @@ Not done
 The fixes of the first five causes lie in the synthesis script, the RTL and ``flow/``. None of
 them was run, so their savings above are estimates from the account. The enable duty of the
 gated registers is inferred from their output toggles and was not simulated. The routed arrival of
-the macro clock pins was not measured. The prototype's layout was timed only by the layout
-tool's own extraction. The sign-off's slack and electrical checks were not run on it, and its GDS
-was not written again (``build/recovery/6_final.gds`` links to the release 1.2 GDS).
+the macro clock pins was not measured. The prototype's GDS was not written again
+(``build/recovery/6_final.gds`` links to the release 1.2 GDS), and only the sign-off's power, slack
+and electrical checks ran on its layout.
