@@ -239,7 +239,23 @@ def clock_picture(layout, regions, clock_nets, path, width):
     picture.save(path, microns(layout, die), width)
 
 
-def congestion_picture(layout, regions, congestion_csv, path, width):
+def overflow_edges(report):
+    """Boxes of the gcell edges over capacity in a congestion report of the global route."""
+    edges = []
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    with open(report) as handle:
+        for line in handle:
+            if "bbox =" not in line:
+                continue
+            match = pattern.search(line)
+            if not match:
+                sys.exit(f"ERROR cannot read '{line.strip()}' in {report}")
+            edges.append(db.DBox(*(float(item) for item in match.groups())))
+    progress(f"{len(edges)} overflow edges in {report}")
+    return edges
+
+
+def congestion_picture(layout, regions, congestion_csv, path, width, overflow=None):
     _cells, macros, sensor, _blockages = regions
     values = {}
     with open(congestion_csv) as handle:
@@ -276,6 +292,14 @@ def congestion_picture(layout, regions, congestion_csv, path, width):
         picture.add(region & db.Region(die), colour, label=label)
     picture.add(macros, BACKGROUND, "#ffffff", 1, width=2)
     picture.add(sensor, BACKGROUND, "#ffffff", 1, width=2)
+
+    # Mark each overflow edge of the flow's own route with a ring large enough to see
+    if overflow is not None:
+        marks = db.Region()
+        for edge in overflow:
+            centre = edge.center()
+            marks.insert(db.DBox(centre.x - 1.5, centre.y - 1.5, centre.x + 1.5, centre.y + 1.5).to_itype(layout.dbu))
+        picture.add(marks.merged(), "#ff00ff", "#ff00ff", 1, width=2, label=f"overflow edges ({len(overflow)})")
     picture.save(path, microns(layout, die), width)
 
 
@@ -285,18 +309,29 @@ def main():
     parser.add_argument("--work", required=True, help="folder with clock_nets.txt and congestion.csv from picture.tcl")
     parser.add_argument("--out", required=True, help="folder for the pictures")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
+    parser.add_argument("--congestion-only", metavar="NAME",
+                        help="draw only the congestion map, as NAME in --out, for a DEF without detailed wiring")
+    parser.add_argument("--overflow", metavar="REPORT", help="congestion report of the flow's global route to mark")
     arguments = parser.parse_args()
 
     inputs = [arguments.def_file] + [os.path.join(arguments.work, name) for name in ("clock_nets.txt", "congestion.csv")]
+    if arguments.overflow:
+        inputs.append(arguments.overflow)
     for path in inputs:
         if not os.path.isfile(path):
             sys.exit(f"ERROR missing file {path}")
     os.makedirs(arguments.out, exist_ok=True)
     layout = read_layout(arguments.def_file)
     regions = placement(layout)
+    overflow = overflow_edges(arguments.overflow) if arguments.overflow else None
+    if arguments.congestion_only:
+        congestion_picture(layout, regions, inputs[2], os.path.join(arguments.out, arguments.congestion_only),
+                           arguments.width, overflow)
+        return
     layout_picture(layout, regions, os.path.join(arguments.out, "layout.png"), arguments.width)
     clock_picture(layout, regions, inputs[1], os.path.join(arguments.out, "clock_tree.png"), arguments.width)
-    congestion_picture(layout, regions, inputs[2], os.path.join(arguments.out, "congestion.png"), arguments.width)
+    congestion_picture(layout, regions, inputs[2], os.path.join(arguments.out, "congestion.png"), arguments.width,
+                       overflow)
 
 
 if __name__ == "__main__":

@@ -12,3 +12,18 @@ pictures: $(PICTURE_DEF)
 	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_WORK=$(abspath $(PICTURE_WORK)) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init -threads 4 flow/picture.tcl
 	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) --work $(PICTURE_WORK) --out $(PICTURES)
+
+# Congestion map of the global route stage, with the overflow edges of the flow's own report marked
+GRT_PICTURE_DEF    ?= $(FLOW_RESULTS)/5_1_grt.def
+GRT_PICTURE_REPORT ?= $(FLOW_WORK)/reports/asap7/iwan_wpd/base/congestion_post_recover_power.rpt
+GRT_PICTURE_WORK   ?= $(FLOW_WORK)/pictures_grt
+GRT_PICTURE        ?= congestion_grt.png
+
+.PHONY: grt-picture
+
+grt-picture: $(GRT_PICTURE_DEF) $(GRT_PICTURE_REPORT)
+	mkdir -p $(GRT_PICTURE_WORK) $(PICTURES)
+	PICTURE_DEF=$(abspath $(GRT_PICTURE_DEF)) PICTURE_WORK=$(abspath $(GRT_PICTURE_WORK)) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -threads 4 flow/picture.tcl
+	$(PYTHON) flow/picture.py --def $(GRT_PICTURE_DEF) --work $(GRT_PICTURE_WORK) --out $(PICTURES) \
+	  --congestion-only $(GRT_PICTURE) --overflow $(GRT_PICTURE_REPORT)
