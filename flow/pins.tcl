@@ -39,10 +39,27 @@ proc ::floorplan::port_names {pattern} {
 }
 
 # Place core links 0 to 3 north and 4 to 7 south, over the two slices below each
+# The links over the sensor leave out the span of its keep-out, core k+4 too so that it stays opposite core k.
+# M5 is closed over the sensor and M4 over the macros above it, so the nets of pins above the keep-out
+# would all turn at its corners to reach their registers.
+set gap_x0 [expr {$::floorplan::sensor_x0 - $::floorplan::sensor_halo}]
+set gap_x1 [expr {$::floorplan::sensor_x0 + $::floorplan::sensor_width + $::floorplan::sensor_halo}]
 for {set core 0} {$core < 8} {incr core} {
     set pair [expr {$core % 4}]
     set side [expr {$core < 4 ? "north" : "south"}]
-    ::floorplan::spread [::floorplan::link_ports $core] $side [::floorplan::slice_x [expr {2 * $pair}]] [::floorplan::slice_x [expr {2 * $pair + 2}]] {M5 M7}
+    set ports [::floorplan::link_ports $core]
+    set from [::floorplan::slice_x [expr {2 * $pair}]]
+    set to [::floorplan::slice_x [expr {2 * $pair + 2}]]
+    if {$gap_x1 <= $from || $gap_x0 >= $to} {
+        ::floorplan::spread $ports $side $from $to {M5 M7}
+        continue
+    }
+
+    # Share the ports between the two sides of the gap by their widths, in bus order
+    set west_count [expr {round([llength $ports] * ($gap_x0 - $from) / ($to - $from - ($gap_x1 - $gap_x0)))}]
+    ::floorplan::spread [lrange $ports 0 [expr {$west_count - 1}]] $side $from $gap_x0 {M5 M7}
+    ::floorplan::spread [lrange $ports $west_count end] $side $gap_x1 $to {M5 M7}
+    puts "Pins: core$core keeps [format %.2f $gap_x0] to [format %.2f $gap_x1] um clear, $west_count of [llength $ports] ports west of it"
 }
 
 # Place test, AXI, clock, reset and rasterizer ports on the west edge, from south to north
