@@ -306,3 +306,23 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - not recorded
      - Release 1.2
+   * - global route overflow, release 1.2 build
+     - f60ca55 (copied build)
+     - grt stage (``5_1_grt.log``)
+     - -54.7 (grt)
+     - -54.7 (grt)
+     - +12.0 (grt)
+     - 221 first, 203 at the end
+     - 0
+     - 41,773 (cells and macros)
+     - Global route overflow
+   * - pin gap over the sensor, M4 and M6 reserves at 8%
+     - aecff36
+     - ``make final`` from the floorplan, then sign-off slack and electrical, pass (689 s)
+     - +14.3 (sign-off), +11.9 (final), -4.8 (grt)
+     - 0 (final), -9.4 (grt)
+     - +5.9 at FF (sign-off), +9.6 at FF (final)
+     - 17 first, 13 at the end
+     - 0
+     - 41,720 (cells and macros)
+     - Global route overflow

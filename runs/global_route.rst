@@ -1,0 +1,190 @@
+Global route overflow
+=====================
+
+The release 1.2 layout left its global route with overflow. In the grt stage the first route ended
+at 221 tracks over the adjusted capacity on 219 gcell edges, and after the stage's timing repair
+(1,605 buffers, 13,094 cells resized, 2,448 hold buffers) the last incremental route still ended
+at 203 tracks on 203 edges. Every edge had free tracks under the raw capacity, so the detailed
+router cleared them with no violation, but a layout that needs that leaves no room for an ECO.
+This record gives the cause, the fix and the runs that judged it. All runs were made in one build
+folder that started as a copy of the release 1.2 build, at seven threads, and the lines that the
+router printed are in Log excerpts, Global route overflow.
+
+Release layout
+--------------
+
+By layer the first route put 100 of its 221 tracks on M4, 60 on M2, 23 on M3, 20 on M7, 16 on M6
+and 2 on M5, and 176 of them on horizontal edges. The router named the tightest area at
+(120.8, 141.4) to (123.1, 143.6) um, 112% of what detailed routing can fill, with 2.3% of the die
+above 100%. That area lies over the slice 3 macro just above the sensor's north-east corner. The
+other edges lie in the east of the centre band (x = 250 to 290 um, where the scoreboard sits) and
+along the band's edges next to the channel mouths, as the picture shows.
+
+.. figure:: global_route_release_1.2.png
+
+   Release 1.2 grt layout (``5_1_grt.def`` of the release build): the heat map of a fresh route in
+   openroad with the release reserves, and the 190 overflow edges of the flow's last congestion
+   report of the grt stage marked in magenta.
+
+Causes and fixes
+----------------
+
+The pins of core link 1 were spread evenly over slices 2 and 3, so about 130 of them stood above
+the sensor. Their nets come down over the macros on M5 and M7, meet the sensor, where
+M1 to M5 are closed, and the macro above it, where M1 to M4 are closed, and have to turn at the
+keep-out's corners to reach their registers beside it. ``flow/pins.tcl`` now leaves out the
+keep-out's span (107.25 to 127.25 um) and puts 252 of the 503 ports west of it and the rest east
+of it, still in bus order. Core link 5 gets the same gap, so that it stays opposite core link 1.
+With this change the tightest area left the sensor corner in every run.
+
+The global route kept 15% of every layer from M4 to M7 for the detailed router, so a routing cell
+0.57 um wide offered 10 of its 12 M4 tracks and 7 of its 9 M6 tracks. The detailed route of the
+release layout shows that the router needs less there. A count of the signal wires that cross each
+gcell boundary in the centre band (``5_route.def``, y = 45 to 140 um, by a one-off script that is
+not kept in the project) found 11 or 12 M4 wires in 3,606 places (3.4% of them), 8 or 9 M6
+wires in 9,095 places and 12 to 16 M3 wires in 1,779 places, all routed without a violation. M2
+reached 13 or more of its 15 tracks in only 41 places. M4 and M6 now keep 8% (11 and 8 tracks of a
+routing cell). M2 and M3 keep 35% and 25% because they carry the cells' pin access, and M5 and M7,
+which never overflowed by more than a few tracks, keep 15%.
+
+With both changes the first route ends at 17 tracks on 17 edges and the stage ends at 13 tracks on
+13 edges. The remaining edges are single tracks. The eight horizontal ones all sit on or next to a
+column of M5 straps (x = 67.15, 142.75, 148.15, 207.55 and 250.75 um; the straps repeat every
+5.4 um). The likely cause is the via stacks that join the M2 followpins to those straps in every
+row and take M3 and M4 tracks there, but this was not checked against the router's capacity of
+each layer. The five vertical ones lie in the mouths of the slice 3 and slice 5 channels, where the
+macro pin nets enter the band.
+
+.. figure:: global_route_aecff36.png
+
+   Grt layout of aecff36 (``5_1_grt.def`` of the final run below): the heat map of a fresh route in
+   openroad with the new reserves, and the 13 overflow edges of the flow's last congestion report
+   marked. The reserves differ from those of the release picture, so the two scales are not alike.
+
+Tried and left out
+------------------
+
+Each row is a grt run on the same netlist. The figures are overflow tracks after the first route
+and at the end of the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - change against the release settings
+     - first
+     - end
+     - tightest area
+   * - none (release 1.2 build)
+     - 221
+     - 203
+     - sensor corner, 112%
+   * - 40% density screen in a 6 um ring around the keep-out for global placement, and the
+       router's reserves given to the placer
+     - 252
+     - 176
+     - sensor corner, 112%
+   * - pin gap over the keep-out, with the screen and ``PLACE_DENSITY`` 0.55
+     - 238
+     - 215
+     - slice 5 south mouth, 114%
+   * - pin gap, M4 and M6 at 8% (kept)
+     - 17
+     - 13
+     - slice 2 south mouth, 121%
+   * - pin gap, M4 to M7 at 8%
+     - 23
+     - 23
+     - slice 4 south mouth, 121%
+   * - pin gap, M4 and M6 at 8%, 50 rounds for the first route
+     - 17
+     - 13
+     - slice 2 south mouth, 121%
+   * - pin gap, M3 at 20%, M4 and M6 at 8%
+     - 19
+     - 15
+     - slice 2 south mouth, 120%
+   * - pin gap, M4 and M6 at 8%, 40% density screens 3 um deep in front of every channel mouth
+     - 10
+     - 61
+     - slice 4 south mouth, 121%
+
+The screens were removed after global placement, because the placement check refuses the taps and
+end caps under a blockage. Neither screen helped. With the mouth screens the first route improved,
+but the stage's repair added 4,318 hold buffers instead of 2,603 and ended at 61 tracks. The lower
+density spread the cells without thinning the hot spots. The first route stops by itself after
+about 26 rounds, so a limit of 50 rounds changed nothing.
+
+Final run
+---------
+
+``make final`` on aecff36 in the same build folder (about 8 minutes from the floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.2 build
+     - aecff36
+   * - first route overflow
+     - 221 tracks, 219 edges
+     - 17 tracks, 17 edges
+   * - overflow at the end of the grt stage
+     - 203 tracks, 203 edges
+     - 13 tracks, 13 edges
+   * - tightest area
+     - (120.8, 141.4) (123.1, 143.6), 112%
+     - (100.3, 41.0) (102.6, 43.3), 121%
+   * - die above 100% of what detailed routing fills
+     - 2.3%
+     - 4.8%
+   * - grt stage repair
+     - 1,605 buffers, 13,094 resized, 2,448 hold buffers
+     - 1,872 buffers, 12,130 resized, 2,603 hold buffers
+   * - grt setup WNS and TNS, hold WNS (ps)
+     - -54.7 (``rst_n``), -54.7, +12.0
+     - -4.8 (``ras_valid[0]``), -9.4, +12.1
+   * - router violations
+     - 0
+     - 0
+   * - wire length after detailed routing
+     - 1,678,792 um
+     - 1,670,045 um
+   * - hold ECO before and after its repair: setup, hold (ps)
+     - +6.9, -2.0 (9 pins at limits); +6.7, +9.6
+     - +13.5, +3.2 (none at limits); +12.8, +9.6
+   * - final report, worst setup at SS and hold at FF (ps)
+     - +9.1, +9.9
+     - +11.9, +9.6
+   * - design area
+     - 41,773 um2
+     - 41,720 um2
+
+The grt stage's worst path is no longer the one from ``rst_n`` into the core reset synchronizer
+(-54.7 ps on the release build), which sign-off passes. It is now the one from ``ras_valid[0]`` to
+the enable of ``u_cg_front``, at -4.8 ps. Every path met setup in the final report. Final hold at
+FF is 0.3 ps below that of the release build and stays above the 8 ps that the ECO aims for.
+
+Not met and not checked
+-----------------------
+
+- The target of no overflow at the end of the grt stage is not met: 13 single-track edges remain.
+  The horizontal ones sit at the M5 straps, whose via stacks are set in the power grid script.
+  Connecting the followpins to M5 at fewer rows, or staggering the stacks, could free those
+  tracks. That needs a change to the grid and a new drop analysis, and neither was tried here. The
+  vertical ones at the channel mouths were not cleared by a placement screen (see above).
+- Lower reserves move the global route nearer to what the detailed router can fill, and the share of
+  the die above 100% rose from 2.3% to 4.8%. The detailed router still routed without a violation,
+  but an ECO has less spare room on M4 and M6 than the reserves suggest.
+- Of the sign-off checks only slack and electrical were run on this layout (``signoff run ... --only
+  slack,electrical -j 4``, 689 s). Both passed, with +14.3 ps of setup at SS and +5.9 ps of hold at
+  FF, against +14.8 ps and +7.5 ps on release 1.2. The worst hold is into a color macro's write
+  data, whose timing views are typical only. The drop, the clock figures, DRC, LVS and the floorplan
+  channel counts were not checked. The floorplan check on its ``3_place.def`` passes with 9 of 9
+  items.
+- The pins of core links 1 and 5 moved, so the block's abstract changes for chip integration. The
+  pins stay on their edges and layers, above slices 2 and 3.
+- The heat maps are a fresh route in openroad, not the flow's own route. Only the marked edges come
+  from the flow's congestion report. ``make pictures`` now uses the new reserves as well, so the
+  congestion picture of the final layout would change if it were drawn again.
