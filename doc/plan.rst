@@ -485,8 +485,9 @@ data once for each flop, and the scan shift simulation allows for that. No chain
 stage of a synchronizer. The scan ports are declared in the RTL, with ``scan_out`` tied low until
 the chains are stitched.
 
-Every clock gate takes ``scan_en`` on its test enable, so all gated clocks run during shift. The
-always-on gates take ``~scan_en`` as their enable, the complement of their own test enable, so their
+Every clock gate takes ``scan_en`` on its test enable, so all gated clocks run during shift. This
+holds for the fine gates that synthesis infers too: synthesis ties their test enables low, and the
+scan swap moves each to ``scan_en``. The always-on gates take ``~scan_en`` as their enable, the complement of their own test enable, so their
 clocks pass in every mode, scan capture included. It is a live net from a port rather than a tie,
 so synthesis keeps the gate and the flow's timer sees a clock through it.
 
@@ -542,6 +543,21 @@ enable on ``scan_en``) at the first level of the tree. The gates are instantiate
      - ``aclk``
      - ``csr`` AXI side and its reset synchronizer
      - ``~scan_en``
+
+Fine gates
+~~~~~~~~~~
+
+Below the coarse gates, synthesis turns register enables into clock gates of their own: wherever 16
+or more register bits share an enable, an ICG cell on that enable clocks them, and their enable
+multiplexers go. In the busy window most registers load in few cycles, while their clock pins drew a
+third of the standard-cell power. An enable that arrives late in the cycle keeps its multiplexer, and
+so do the scoreboard's registers, whose enables lie on the head-advance loop. A fine gate is open in
+exactly the cycles in which its registers load, so its registers behave as with the multiplexer, and
+the coarse gates' rules below are unchanged. Each fine gate hangs on its coarse gate's tree and
+drives a small tree of its own.
+
+Coarse gates
+~~~~~~~~~~~~
 
 A gate's enable must be high in every cycle in which any register behind it must change, including
 the cycle that follows an input event. Every gate but the two always-on gates has the core reset
