@@ -274,9 +274,13 @@ always-on gates enabled by ``~scan_en``.
        that the grant selected, so the 512-to-1 select waited for the request and the grant. A trial
        layout in which every slice moved by 0.04 um missed that path by 54 ps at SS.
      - minor
-     - Each bank looks up the ready bit of every bus from the bus register, and the grant selects
-       among the four results. This costs twelve more 512-to-1 selects (about 3,800 cells).
+     - Each bank looked up the ready bit of every bus from the bus register, and the grant selected
+       among the four results, which cost twelve more 512-to-1 selects (about 3,800 cells). Since
+       release 1.3 the crossbar registers, for each bank, the row of the bus that the bank will take in
+       the next cycle, from the next state of the bus registers, and the bank looks up one ready bit
+       from that register. The grant stays off the lookup's address.
      - Setup slack of the path at SS: +90.7 ps in the first layout after the change, +20.1 ps in
        the release layout with the flow's parasitics, so the per-bus lookup now sets it. The bench runs
        ``test=tag_errors`` and ``test=late_return`` pass, and the routed netlist is proved equal to
-       the RTL.
+       the RTL. With the registered row, +76.1 ps into ``entry_stale`` with the flow's parasitics
+       (run record Area recovery).

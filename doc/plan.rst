@@ -191,7 +191,7 @@ wrap from 2,047 to 0. The scoreboard therefore keeps, for each slot, a window of
 for the entries head to head+3, and the choice reads only the flags at head and head+1. A bank write
 to an entry inside a window is snooped and sets its flag in the same cycle, so the window stays
 exact without a select. When a head advances, its window shifts by the advance, and the flags that
-enter at the top are refilled in the next cycle from 2,048:1 ready selects whose addresses were
+enter at the top are refilled in the next cycle from ready selects whose addresses were
 registered in the cycle of the advance, ORed with a bank write to that entry in the same cycle
 (Iwan-WPD design review, DR1).
 
@@ -212,7 +212,9 @@ registered in the cycle of the advance, ORed with a bank write to that entry in 
      - 1
      - position 3 from the select at the old head+4
 
-Only these three 2,048:1 selects exist, and none lies behind the slot choice. When lane 1 takes
+Lane 0's two refill addresses are neighbours, one even and one odd, so its two selects are 1,024:1
+over the even and the odd ready bits, and a swap puts each result in its position. Lane 1's select is
+2,048:1. Only these three selects exist, and none lies behind the slot choice. When lane 1 takes
 entry b from slot B, B's window shifts by one, so the flag of b+1, now B's head, is already known
 from position 1, and position 3 is refilled in the next cycle (Iwan-WPD design review, DR12). The
 flags at head and head+1, the only ones that the choice reads, are therefore always exact, even when
@@ -549,7 +551,7 @@ Fine gates
 
 Below the coarse gates, synthesis turns register enables into clock gates of their own: wherever 16
 or more register bits share an enable, an ICG cell on that enable clocks them, and their enable
-multiplexers go. In the busy window most registers load in few cycles, while their clock pins drew a
+multiplexers go. A gate clocks 11 to 16 bits in the release 1.3 netlist. In the busy window most registers load in few cycles, while their clock pins drew a
 third of the standard-cell power. An enable that arrives late in the cycle keeps its multiplexer, and
 so do the scoreboard's registers, whose enables lie on the head-advance loop. A fine gate is open in
 exactly the cycles in which its registers load, so its registers behave as with the multiplexer, and
