@@ -7,10 +7,13 @@ OFFSET_WORK   ?= $(BUILD)/checks/aclk_offset
 
 .PHONY: clock-report aclk-offset
 
-# Insertion delay, skew and clock-pin slew of each clock and gate group, both modes at SS and FF
+# Insertion delay, skew and clock-pin slew of each clock and gate group, both modes at SS, TT and FF, with the
+# slew at every tree pin against the clock-path transition limit of the mode's constraints
+CLOCK_SPEF    ?= $(foreach corner,ss tt ff,--spef $(corner)=$(VIEWS_DIR)/iwan_wpd_$(corner).spef)
+
 clock-report:
-	$(PYTHON) scripts/clock_trees.py --layout $(CLOCK_LAYOUT) --work $(CLOCK_WORK) --jobs 4 \
-	  --table $(CLOCK_WORK)/clock_trees.rst
+	$(PYTHON) scripts/clock_trees.py --def $(CLOCK_LAYOUT)/6_final.def $(CLOCK_SPEF) --corners ss tt ff \
+	  --work $(CLOCK_WORK) --jobs 4 --table $(CLOCK_WORK)/clock_trees.rst
 
 # Setup and hold between the two clocks and over all paths in mode func, with aclk 10 ps early and late at its
 # port, at SS and FF

@@ -28,15 +28,36 @@ foreach file [list $netlist $spef $sdc] {
   }
 }
 
-# Take the limit from the SDC's clock-path transition, unless one is given
-set limit ""
-set handle [open $sdc]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
-    regexp {\s(\d+(?:\.\d+)?)\s} " $line " -> limit
+# Take the limit from the SDC's clock-path transition, following the SDC files that it sources, unless one is given
+proc sdc_limit {path variables} {
+  upvar $variables values
+  set limit ""
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    set line [lindex [split $line "#"] 0]
+    if {[regexp {^\s*set\s+(\w+)\s+(\d+(?:\.\d+)?)\s*$} $line -> name value]} {
+      set values($name) $value
+    } elseif {[regexp {^\s*source\s.*?([\w./-]+\.sdc)} $line -> name]} {
+      set found [sdc_limit [file join [file dirname $path] $name] values]
+      if {$found ne ""} {
+        set limit $found
+      }
+    } elseif {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+      if {[regexp {\s\$(\w+)\s} " $line " -> name] && [info exists values($name)]} {
+        set limit $values($name)
+      } elseif {[regexp {\s(\d+(?:\.\d+)?)\s} " $line " -> value]} {
+        set limit $value
+      } else {
+        finish "CANNOT RUN" "cannot read the limit of '[string trim $line]' in $path" 2
+      }
+    }
   }
+  return $limit
 }
-close $handle
+array set sdc_variables {}
+set limit [sdc_limit $sdc sdc_variables]
 if {[info exists ::env(SLEW_LIMIT)] && $::env(SLEW_LIMIT) ne ""} {
   set limit $::env(SLEW_LIMIT)
 }

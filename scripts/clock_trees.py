@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -14,10 +15,11 @@ import design_files as files
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SESSION_TCL = os.path.join(ROOT, "scripts", "clock_trees.tcl")
 MODES = {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc"}
-CORNERS = ("ss", "ff")
+CORNERS = ("ss", "tt", "ff")
 CLOCKS = ("clk", "aclk", "sens_clk")
 CLOCK_KEYS = ("clock", "period", "expected", "reached", "unreached", "untimed", "other_loads", "unannotated_nets",
-              "registers", "spread", "macros", "groups")
+              "registers", "spread", "macros", "groups", "tree_pins", "worst_pins")
+PIN_KINDS = ("buffer", "gate", "register", "macro", "other")
 GROUP_KEYS = ("group", "registers", "spread", "macros", "slew", "slew_pin")
 
 
@@ -91,6 +93,82 @@ def load_report(path, mode, corner, clocks):
     return found
 
 
+def clock_path_limit(path, variables=None, seen=()):
+    """The clock-path transition limit that an SDC file sets, following the files it sources; None if none."""
+    variables = {} if variables is None else variables
+    if path in seen:
+        raise files.CheckError(f"{path} sources itself")
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise files.CheckError(f"cannot read {path} ({error})")
+    limit = None
+    for line in lines:
+        words = line.split("#", 1)[0].split()
+        if len(words) == 3 and words[0] == "set" and re.fullmatch(r"[0-9.]+", words[2]):
+            variables[words[1]] = float(words[2])
+        elif words and words[0] == "source":
+            names = [word.strip("[]{}\"") for word in words[1:] if word.strip("[]{}\"").endswith(".sdc")]
+            if not names:
+                continue
+            if len(names) > 1:
+                raise files.CheckError(f"{path}: cannot follow '{line.strip()}'")
+            found = clock_path_limit(os.path.join(os.path.dirname(path), names[0]), variables, (*seen, path))
+            limit = found if found is not None else limit
+        elif words and words[0] == "set_max_transition" and "-clock_path" in words:
+            values = [word for word in words[1:] if not word.startswith("-")]
+            value = values[0] if values else ""
+            if value.startswith("$") and value[1:] in variables:
+                limit = variables[value[1:]]
+            elif re.fullmatch(r"[0-9]+(\.[0-9]+)?", value):
+                limit = float(value)
+            else:
+                raise files.CheckError(f"{path}: cannot read the limit of '{line.strip()}'")
+    return limit
+
+
+def load_pins(path, clocks):
+    """Every tree pin of a session: clock, group, pin, kind and slew."""
+    if not os.path.isfile(path):
+        raise files.CheckError(f"missing pin list {path}")
+    pins = []
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[0] not in clocks or fields[3] not in PIN_KINDS:
+                raise files.CheckError(f"{path}:{line_number}: not a tree pin line: {line.strip()}")
+            try:
+                slew = float(fields[4])
+            except ValueError:
+                raise files.CheckError(f"{path}:{line_number}: slew '{fields[4]}' is not a number")
+            pins.append((fields[0], fields[1], fields[2], fields[3], slew))
+    return pins
+
+
+def slew_summary(mode, corner, clocks, pins, limit):
+    """Check every tree pin of a session against the limit and print the worst ones."""
+    counts = {name: 0 for name in clocks}
+    for clock, *_rest in pins:
+        counts[clock] += 1
+    for name, entry in clocks.items():
+        if counts.get(name, 0) != entry["tree_pins"] or not counts.get(name):
+            raise files.CheckError(f"mode {mode} corner {corner}: the pin list holds {counts.get(name, 0)} pins of "
+                                   f"{name}, the report {entry['tree_pins']}")
+    over = sorted((pin for pin in pins if pin[4] > limit), key=lambda pin: -pin[4])
+    worst = sorted(pins, key=lambda pin: -pin[4])
+    kinds = {kind: max((pin[4] for pin in pins if pin[3] == kind), default=None) for kind in PIN_KINDS}
+    files.progress(f"  tree pins: {len(pins)}, worst slew {worst[0][4]:.1f} at {worst[0][2]} ({worst[0][3]}), "
+                   f"limit {limit:g}, {len(over)} over")
+    files.progress("  worst by kind: " + ", ".join(f"{kind} {number(value)}" for kind, value in kinds.items()
+                                                    if value is not None))
+    for clock, group, pin, kind, slew in (over or worst)[:10]:
+        files.progress(f"    {slew:7.1f} {'OVER' if slew > limit else '    '} {clock:8s} {kind:8s} {pin}")
+    return {"pins": len(pins), "limit": limit, "over": len(over), "worst": worst[0][4], "worst_pin": worst[0][2],
+            "worst_kind": worst[0][3], "worst_by_kind": kinds,
+            "worst_pins": [dict(zip(("clock", "group", "pin", "kind", "slew"), pin)) for pin in worst[:20]]}
+
+
 def number(value, digits=1):
     return "-" if value is None else f"{value:.{digits}f}"
 
@@ -150,9 +228,28 @@ def rst_table(mode, corner, clocks):
     return "\n".join(lines) + "\n"
 
 
+def slew_table(slews):
+    lines = [".. list-table:: Clock-path slew at every tree pin (ps)",
+             "   :header-rows: 1",
+             "",
+             "   * - mode and corner",
+             "     - tree pins",
+             "     - limit",
+             "     - worst",
+             "     - at",
+             "     - pins over"]
+    for (mode, corner), value in slews.items():
+        lines += [f"   * - {mode}, {corner.upper()}", f"     - {value['pins']:,}", f"     - {value['limit']:g}",
+                  f"     - {value['worst']:.1f}", f"     - ``{value['worst_pin']}`` ({value['worst_kind']})",
+                  f"     - {value['over']}"]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report insertion delay, skew and clock-pin slew of each clock "
-                                                 "and clock-gate group of a routed layout, per mode and corner.")
+                                                 "and clock-gate group of a routed layout, per mode and corner, and "
+                                                 "check the slew at every tree pin against the mode's clock-path "
+                                                 "transition limit.")
     parser.add_argument("--layout", help="layout folder with 6_final.def and 6_final.spef")
     parser.add_argument("--def", dest="def_file", help="routed DEF, in place of the layout folder's")
     parser.add_argument("--spef", action="append", help="parasitics, PATH for every corner or CORNER=PATH")
@@ -200,12 +297,20 @@ def main():
         if failed:
             raise files.CheckError(f"{len(failed)} of {len(sessions)} sessions failed")
 
-    # Check and print each session's figures
+    # Check and print each session's figures, and every tree pin's slew against the mode's limit
+    limits = {}
+    for mode, path in modes.items():
+        limits[mode] = clock_path_limit(path)
+        if limits[mode] is None:
+            raise files.CheckError(f"{path} sets no clock-path transition limit (set_max_transition -clock_path)")
     reports = {}
+    slews = {}
     for mode, corner in sessions:
         clocks = load_report(os.path.join(work, f"{mode}_{corner}.json"), mode, corner, arguments.clocks)
         reports[(mode, corner)] = clocks
         print_table(mode, corner, clocks)
+        pins = load_pins(os.path.join(work, f"{mode}_{corner}.pins"), arguments.clocks)
+        slews[(mode, corner)] = slew_summary(mode, corner, clocks, pins, limits[mode])
     names = {(mode, corner): sorted(group["group"] for entry in clocks.values() for group in entry["groups"])
              for (mode, corner), clocks in reports.items()}
     if len({tuple(value) for value in names.values()}) > 1:
@@ -213,7 +318,8 @@ def main():
                                + "; ".join(f"{mode} {corner}: {' '.join(value)}" for (mode, corner), value in names.items()))
 
     # Write the tables and the differences between clk and aclk
-    summary = {f"{mode}_{corner}": {"aclk_less_clk_ps": difference(clocks, "aclk", "clk"), "clocks": clocks}
+    summary = {f"{mode}_{corner}": {"aclk_less_clk_ps": difference(clocks, "aclk", "clk"), "clocks": clocks,
+                                    "slew": slews[(mode, corner)]}
                for (mode, corner), clocks in reports.items()}
     with open(os.path.join(work, "clock_trees.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
@@ -225,11 +331,19 @@ def main():
             gap = difference(clocks, "aclk", "clk")
             if gap is not None:
                 text.append(f"Mean register insertion of aclk less that of clk: {gap:+.1f} ps.\n")
+        text.append(slew_table(slews))
         with open(arguments.table, "w") as handle:
             handle.write("\n".join(text))
         files.progress(f"wrote {arguments.table}")
     files.progress(f"clock trees: {len(sessions)} sessions reported, every clock with sinks")
-    print("RESULT REPORTED", flush=True)
+    over = {key: value for key, value in slews.items() if value["over"]}
+    for (mode, corner), value in slews.items():
+        files.progress(f"clock-path slew, mode {mode} corner {corner.upper()}: worst {value['worst']:.1f} ps at "
+                       f"{value['worst_pin']}, {value['over']} of {value['pins']} pins over {value['limit']:g} ps")
+    if over:
+        print("RESULT MISS", flush=True)
+        return 1
+    print("RESULT PASS", flush=True)
     return 0
 
 

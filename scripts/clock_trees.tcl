@@ -131,6 +131,8 @@ proc output_pins {cell} {
 # A sink is a register or macro clock pin that the timer gives the clock. Every pin of the tree counts for the
 # slew of the gate group below which it lies; pins above the gates count for the trunk.
 set clock_reports {}
+set pin_file [file rootname $report].pins
+set pin_handle [open $pin_file w]
 foreach clock_name $clock_names {
   set clock [get_clocks -quiet $clock_name]
   if {![llength $clock]} {
@@ -156,6 +158,7 @@ foreach clock_name $clock_names {
   # Queue entries: driven net, group, inversions so far
   set queue [list [list [get_nets [$source_net getName]] "" 0 $source_name]]
   set visited [dict create]
+  set tree_pins {}
   set groups [dict create]
   set group_order {}
   set others {}
@@ -176,6 +179,9 @@ foreach clock_name $clock_names {
       dict set visited $name 1
       set cell [get_cells -of_objects $pin]
       set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        fail "pin $name of clock $clock_name has no slew"
+      }
       set slot [expr {$group eq "" ? "trunk" : $group}]
       if {![dict exists $groups $slot]} {
         dict set groups $slot [dict create registers {} macros {} slew 0.0 slew_pin ""]
@@ -186,6 +192,7 @@ foreach clock_name $clock_names {
         dict set groups $slot slew_pin $name
       }
       if {[get_property $cell is_clock_gate]} {
+        lappend tree_pins [list $slot $name gate $slew]
         set gate [regsub {\.u_icg$} [get_full_name $cell] ""]
         foreach output [output_pins $cell] {
           set output_net [get_nets -quiet -of_objects $output]
@@ -194,6 +201,7 @@ foreach clock_name $clock_names {
           }
         }
       } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend tree_pins [list $slot $name buffer $slew]
         set next [expr {$inversions + [get_property $cell is_inverter]}]
         foreach output [output_pins $cell] {
           set output_net [get_nets -quiet -of_objects $output]
@@ -202,6 +210,8 @@ foreach clock_name $clock_names {
           }
         }
       } elseif {[dict exists $expected $name]} {
+        set kind [expr {[get_property $cell is_macro] || [get_property $cell is_memory] ? "macros" : "registers"}]
+        lappend tree_pins [list $slot $name [string trimright $kind s] $slew]
         incr reached
         set edge [lindex $waveform [expr {$inversions % 2}]]
         set value [latency $pin $edge]
@@ -209,15 +219,30 @@ foreach clock_name $clock_names {
           lappend untimed $name
           continue
         }
-        set kind [expr {[get_property $cell is_macro] || [get_property $cell is_memory] ? "macros" : "registers"}]
         set values [dict get $groups $slot $kind]
         lappend values $value
         dict set groups $slot $kind $values
       } else {
+        lappend tree_pins [list $slot $name other $slew]
         lappend others $name
       }
     }
   }
+  # Write the slew of every pin of the tree
+  foreach entry $tree_pins {
+    puts $pin_handle [join [concat [list $clock_name] $entry] "\t"]
+  }
+  set sorted_pins [lsort -real -decreasing -index 3 $tree_pins]
+  set worst_pins [lmap entry [lrange $sorted_pins 0 9] {
+    lassign $entry slot name kind slew
+    format {{"pin": %s, "kind": %s, "group": %s, "slew": %.2f}} [json_string $name] [json_string $kind] [json_string $slot] $slew
+  }]
+  set kinds [dict create]
+  foreach entry $tree_pins {
+    dict incr kinds [lindex $entry 2]
+  }
+  puts "  $clock_name: [llength $tree_pins] tree pins ([join [lmap {kind count} $kinds { format "%d %s" $count $kind }] ", "])"
+
   set unreached [expr {[dict size $expected] - $reached}]
   puts [format "  %s: %d sinks reached, %d not reached, %d untimed, %d other loads, %d tree nets without parasitics" \
     $clock_name $reached $unreached [llength $untimed] [llength $others] [llength $nets_unannotated]]
@@ -247,11 +272,14 @@ foreach clock_name $clock_names {
   lassign [statistics $all_registers] count minimum mean maximum
   lassign [statistics $all_macros] macro_count macro_minimum macro_mean macro_maximum
   set spread [expr {$count ? [format %.2f [expr {$maximum - $minimum}]] : "null"}]
-  lappend clock_reports [format {{"clock": %s, "period": %.1f, "expected": %d, "reached": %d, "unreached": %d, "untimed": %d, "other_loads": %d, "unannotated_nets": %d, "registers": [%s, %s, %s, %s], "spread": %s, "macros": [%s, %s, %s, %s], "groups": [%s]}} \
+  lappend clock_reports [format {{"clock": %s, "period": %.1f, "expected": %d, "reached": %d, "unreached": %d, "untimed": %d, "other_loads": %d, "unannotated_nets": %d, "registers": [%s, %s, %s, %s], "spread": %s, "macros": [%s, %s, %s, %s], "groups": [%s], "tree_pins": %d, "worst_pins": [%s]}} \
     [json_string $clock_name] $period [dict size $expected] $reached $unreached [llength $untimed] [llength $others] \
     [llength $nets_unannotated] $count $minimum $mean $maximum $spread $macro_count $macro_minimum $macro_mean $macro_maximum \
-    [join $group_reports ", "]]
+    [join $group_reports ", "] [llength $tree_pins] [join $worst_pins ", "]]
 }
+
+close $pin_handle
+puts "wrote $pin_file"
 
 # Write the report
 set handle [open $report w]

@@ -7,6 +7,8 @@ from conftest import case, run_script
 
 FUNC = "func=" + case("clocks", "func.sdc")
 SHIFT = "shift=" + case("clocks", "shift.sdc")
+TIGHT = "func=" + case("clocks", "func_tight.sdc")
+NO_LIMIT = "func=" + case("clocks", "func_no_limit.sdc")
 
 
 def clock_report(tmp_path, def_name="tree.def", spef_name="tree.spef", modes=(FUNC,), corners=("ss",), *extra):
@@ -21,7 +23,9 @@ def test_tree_reports_every_group(tmp_path):
     table = tmp_path / "table.rst"
     code, output = clock_report(tmp_path, "tree.def", "tree.spef", (FUNC, SHIFT), ("ss", "ff"), "--table", str(table))
     assert code == 0
-    assert "RESULT REPORTED" in output
+    assert "RESULT PASS" in output
+    assert "clock-path slew, mode shift corner FF" in output
+    assert "0 of 12 pins over 200 ps" in output
     assert output.count("clk, u_cg_work                          2") == 4
     assert output.count("aclk, u_cg_axi                          1") == 4
     assert "aclk less clk, mean at the registers" in output
@@ -59,3 +63,27 @@ def test_missing_report_cannot_run(tmp_path):
     assert code == 2
     assert "missing report" in output
     assert not os.path.exists(tmp_path / "clock_trees.json")
+
+
+def test_slew_over_the_limit_misses(tmp_path):
+    code, output = clock_report(tmp_path, "tree.def", "tree.spef", (TIGHT,), ("ss", "tt", "ff"))
+    assert code == 1
+    assert "RESULT MISS" in output
+    assert "OVER clk" in output
+    assert "clock-path slew, mode func corner TT" in output
+
+
+def test_constraints_without_a_limit_cannot_run(tmp_path):
+    code, output = clock_report(tmp_path, "tree.def", "tree.spef", (NO_LIMIT,))
+    assert code == 2
+    assert "sets no clock-path transition limit" in output
+
+
+def test_pin_list_that_disagrees_cannot_run(tmp_path):
+    code, _output = clock_report(tmp_path)
+    assert code == 0
+    pins = tmp_path / "func_ss.pins"
+    pins.write_text("".join(pins.read_text().splitlines(keepends=True)[1:]))
+    code, output = clock_report(tmp_path, "tree.def", "tree.spef", (FUNC,), ("ss",), "--reuse")
+    assert code == 2
+    assert "the pin list holds" in output
