@@ -20,6 +20,12 @@ create_clock -name sens_clk -period 20000 [get_ports sens_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path transition
+# The SS limit is the 60 ps allowed at a register or macro clock pin at TT times the smallest ratio of SS to TT
+# slew that the tree's own pins show (1.13, at a macro clock pin at the end of its stub).
+set clock_path_slew 67
+set_max_transition -clock_path $clock_path_slew [all_clocks]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
