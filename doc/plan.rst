@@ -741,25 +741,87 @@ tree is built with its wires estimated on M5 and with large buffers. An insertio
 300 ps is expected (an estimate). The registers on port paths must lie within 30 ps of the mean
 clock arrival at every corner.
 
-The macros' clock pins are taken off the net before the tree is built and hung on the register tree
-after it, at the latency that needs the fewest hold buffers, because the fakeram inputs need about
-50 ps of hold at every corner and 2,700 of them would otherwise take several buffers each (Iwan-WPD
-design review, DR7). ``aclk`` has its own small tree at the west end, delayed to the insertion delay
-of the ``clk`` tree within about 20 ps at both corners, because every CSR path between the two
-domains sees their difference as skew (Iwan-WPD design review, DR6). ``sens_clk`` drives one pin
-through one buffer. ``scan_en`` gets a buffer tree of its own.
+The macros' clock pins are taken off the net before the tree is built, because the fakeram inputs
+need about 50 ps of hold at every corner and 2,700 of them would otherwise take several hold buffers
+each (Iwan-WPD design review, DR7). Each macro then gets a ``BUFx12f`` of its own at the edge of the
+centre band below its clock pin, with its stub to the pin routed at twice the width and spacing,
+because the pin loads 25 fF at 41.7 um from the band. The macro buffers below one gate form a small
+tree of their own, apart from the registers' tree: two branch buffers, each driving the four macro
+buffers nearest to it. The branches hang either on the gate's output net itself or behind one strong
+buffer there. For each gate the flow times both on the placed tree and keeps the one that needs the
+fewest hold buffers at the macro inputs, with the branch slew within the limit below and the worst
+setup of the macros' write and read paths (read data goes to the retire registers) met, or no more
+than 5 ps below the best of the two. Each further delay buffer in front of the branches only added
+hold buffers.
+
+``aclk`` has its own small tree at the west end, delayed to the insertion delay of the ``clk`` tree
+within about 20 ps at both corners, because every CSR path between the two domains sees their
+difference as skew (Iwan-WPD design review, DR6). ``sens_clk`` is driven through a chain of four
+``BUFx12f`` buffers on the line from its port to the sensor's ``CLK``, about 42 um apart, so that
+the port's driver sees only the first one. ``scan_en`` gets a buffer tree of its own.
+
+Clock-path transition
+~~~~~~~~~~~~~~~~~~~~~
+
+Both modes' constraints limit the transition on every clock path to 67 ps
+(``set_max_transition -clock_path``), and the tree is built to meet it at SS. The sign-off allows
+60 ps at a register clock pin at TT, and the limit must keep every register and macro clock pin
+within that. The tree's buffers and wires are the same at every corner, so a pin's slew at SS is its
+slew at TT times a ratio that is lowest where the wire, rather than the driving cell, sets the slew.
+The clock tree report on the release 1.2 layout (mode ``func``, the flow's extracted parasitics) gave
+these ratios over every pin of the trees:
+
+.. list-table:: Ratio of SS to TT slew at the tree pins of the release 1.2 layout
+   :header-rows: 1
+
+   * - pins
+     - count
+     - lowest
+     - median
+   * - register clock pins
+     - 17,904
+     - 1.28
+     - 1.45
+   * - macro and sensor clock pins
+     - 41
+     - 1.13
+     - 1.22
+   * - buffer inputs
+     - 701
+     - 1.15
+     - 1.40
+   * - clock gate inputs
+     - 12
+     - 1.37
+     - 1.44
+
+The lowest ratio, 1.13 at a macro clock pin at the end of its stub, gives 60 x 1.13 = 67.8 ps, which
+is rounded down to 67 ps. A pin at the limit at SS then has at most 59.3 ps at TT.
+
+After the macros are hung, the flow reads the slew at every load of every clock driver in the
+placement estimate at SS. A driver whose loads are over 95% of the limit is sized up (buffers up to
+``BUFx24``, gates up to ``ICGx5``). Where a buffer has no larger size and the estimate is over the
+limit itself, its loads are split by place under two ``BUFx12f`` buffers, which adds a level to that
+branch. The macro buffers are left out, because the estimate prices their wide stubs far above the
+routed slew.
+
+The clock tree report (``make clock-report``) reads the slew at every pin of every tree (buffers,
+gates, register, macro and sensor clock pins, and any other cell on a clock net) of the routed layout
+at SS, TT and FF in both modes, against the limit that the mode's constraints set, and fails when a
+pin is over it. It runs in the project's own checks after sign-off.
 
 Measured trees
 ~~~~~~~~~~~~~~
 
-The table gives the trees of the release layout (built at commit 919470a, and identically at
-f6b54e2) from the clock tree report (``make clock-report``), which times the routed layout with its parasitics in one session for each mode and corner. Insertion
-is the mean latency of a group's registers, midway between early and late arrival, skew is the
-spread between its earliest and latest register, and slew is the worst at any pin of its tree. The
-two modes give the same figures. The report's method and the first pass's figures are recorded in
-Clock trees of the final layout.
+The table gives the trees of the layout built at commit a3dc173 from the clock tree report (``make clock-report``), which times
+the routed layout with its parasitics in one session for each mode and corner. Insertion is the
+mean latency of a group's registers, midway between early and late arrival, skew is the spread
+between its earliest and latest register, and slew is the worst at any pin of its tree. The two
+modes give the same figures. The report's method and the first pass's figures are recorded in
+Clock trees of the final layout, and the limit and the macro clocking in Clock-path slew and the
+macro clocks.
 
-.. list-table:: Clock trees of the release layout (ps)
+.. list-table:: Clock trees of the layout (ps)
    :header-rows: 1
    :widths: 26 10 8 12 10 12 10 12
 
@@ -774,123 +836,124 @@ Clock trees of the final layout.
    * - ``clk``, ``g_cg_bank[0].u_cg_bank``
      - 538
      - 8
-     - 449.0
-     - 28.2
-     - 249.4
-     - 30.4
-     - 142.6
+     - 415.0
+     - 28.6
+     - 235.9
+     - 18.3
+     - 67.5
    * - ``clk``, ``g_cg_bank[1].u_cg_bank``
      - 538
      - 8
-     - 442.8
-     - 27.4
-     - 239.3
-     - 26.8
-     - 136.4
+     - 411.3
+     - 12.6
+     - 221.4
+     - 11.1
+     - 60.2
    * - ``clk``, ``g_cg_bank[2].u_cg_bank``
      - 538
      - 8
-     - 449.2
-     - 14.3
-     - 239.7
-     - 18.6
-     - 145.0
+     - 406.5
+     - 12.0
+     - 221.1
+     - 5.4
+     - 61.9
    * - ``clk``, ``g_cg_bank[3].u_cg_bank``
      - 538
      - 8
-     - 445.3
-     - 19.4
-     - 241.4
-     - 17.6
-     - 114.6
+     - 419.9
+     - 5.0
+     - 233.9
+     - 4.4
+     - 73.4
    * - ``clk``, ``u_cg_always``
      - 189
      - 0
-     - 399.6
-     - 5.6
-     - 217.2
-     - 5.8
-     - 50.1
+     - 364.6
+     - 12.0
+     - 198.5
+     - 9.3
+     - 58.3
    * - ``clk``, ``u_cg_dsp``
      - 2,325
      - 0
-     - 404.2
-     - 19.9
-     - 221.4
-     - 14.8
-     - 78.7
+     - 391.2
+     - 46.4
+     - 218.9
+     - 31.2
+     - 67.4
    * - ``clk``, ``u_cg_front``
      - 1,131
      - 0
-     - 399.3
-     - 22.3
-     - 217.6
-     - 19.6
-     - 81.2
+     - 374.5
+     - 73.2
+     - 210.2
+     - 48.9
+     - 61.4
    * - ``clk``, ``u_cg_packer``
      - 2,724
      - 0
-     - 400.4
-     - 6.4
-     - 217.2
-     - 6.5
-     - 57.5
+     - 385.8
+     - 8.3
+     - 216.5
+     - 7.0
+     - 63.9
    * - ``clk``, ``u_cg_ret``
      - 3,305
      - 0
-     - 409.1
-     - 28.5
-     - 218.9
-     - 17.4
-     - 67.0
+     - 400.4
+     - 26.9
+     - 221.9
+     - 22.4
+     - 67.5
    * - ``clk``, ``u_cg_retire``
      - 3,279
      - 8
-     - 420.7
-     - 28.0
-     - 230.1
-     - 18.1
-     - 81.1
+     - 417.7
+     - 16.7
+     - 239.3
+     - 17.1
+     - 67.8
    * - ``clk``, ``u_cg_sb``
      - 2,668
      - 0
-     - 414.4
-     - 22.3
-     - 225.4
-     - 12.3
-     - 63.0
+     - 402.3
+     - 37.8
+     - 231.5
+     - 26.2
+     - 68.9
    * - ``clk``, all registers
      - 17,773
      - 40
-     - 413.9
-     - 62.4
-     - 224.8
-     - 45.8
-     - 145.0
+     - 400.0
+     - 73.2
+     - 225.1
+     - 52.6
+     - 73.4
    * - ``aclk``, ``u_cg_axi``
      - 131
      - 0
-     - 403.3
-     - 5.6
-     - 209.4
-     - 6.3
-     - 58.6
+     - 403.4
+     - 5.3
+     - 209.5
+     - 6.1
+     - 58.5
    * - ``sens_clk``, sensor ``CLK``
      - 0
      - 1
-     - 99.3
+     - 126.0
      -
-     - 49.0
+     - 70.4
      -
-     - 98.9
+     - 24.0
 
-``aclk`` reaches its registers 10.6 ps before ``clk`` at SS and 15.4 ps before it at FF, within the
-20 ps above. The insertion of ``clk`` is about 115 ps above the 300 ps estimated for the tree at SS,
-and the four bank groups arrive about 40 ps after the others. The worst slews lie at the inputs of
-the macros' clock buffers, which hang on the root nets of the bank gates. Each macro's own clock pin
-is driven by a BUFx12f over a stub of twice the width and spacing, because the pin loads 25 fF at
-41.7 um from the band. The sign-off's clocks check judges the registers' clock pins, whose worst slew
-at TT is given in the release record.
+``aclk`` reaches its registers 3.4 ps after ``clk`` at SS and 15.6 ps before it at FF, within the 20 ps
+above. At SS the bank macros lead their registers by 14 to 35 ps and the ``g_pos`` macros lead the
+retire registers by 63 ps. The worst register clock pin is 30.6 ps at TT and the worst macro clock
+pin 56.7 ps. The layout still misses the 67 ps limit at SS on 17 pins, the worst 73.4 ps at the
+branch buffers of ``g_cg_bank[3]``, and the others between 67.1 and 69.7 ps at leaf buffer inputs of
+the register tree. At TT and FF every pin is within it. Skew inside ``u_cg_front`` (73.2 ps) and
+``u_cg_dsp`` (46.4 ps) is larger than in release 1.2, because splitting the loads of a few drivers
+added a level to some of their branches.
 
 Timing budgets
 --------------
