@@ -137,5 +137,35 @@ upper nets long; a slew target for that step would meet the limit where sizing a
 Skew inside ``u_cg_front`` rose from 22.3 ps to 73.2 ps and inside ``u_cg_dsp`` from 19.9 to 46.4 ps
 at SS, where the split added a level to some of their branches.
 
-The sign-off timing of run 4 is given in the report of the sign-off run named below. The whole
-``make signoff`` was not run; its own checks would stop at the clock tree report on this layout.
+Sign-off timing of run 4
+------------------------
+
+``signoff run signoff/iwan_wpd.toml --only slack,electrical,clocks -j 4`` on the layout of run 4
+(commit a3dc173) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - release 1.2
+   * - setup, func SS / TT / FF
+     - +15.2 / +141.3 / +205.1 ps
+     - +14.8 / +138.6 / +201.4 ps
+   * - hold, func SS / TT / FF
+     - +28.0 / +18.1 / +11.9 ps
+     - +28.7 / +18.4 / +7.5 ps
+   * - setup and hold, shift
+     - +3,300 ps at SS, +11.9 ps at FF
+     - +3,304 ps at SS, +7.5 ps at FF
+   * - slack and electrical checks
+     - PASS (36 and 13 items)
+     - PASS
+
+The worst setup path at SS ends at ``u_rob.g_ret[7].u_ret_link.beat[262]`` and the worst hold at FF
+at a scan input of the scoreboard. The sign-off's slew report at SS lists a data pin as its worst
+(+85.6 ps of slack against 320 ps) and no clock pin, although its effective constraints hold the
+67 ps clock-path limit, so the clock tree report remains the check of that limit.
+
+The whole ``make signoff`` was not run. Its own checks would stop at the clock tree report on this
+layout, and the checks after it (aclk offset, views) were not run on it.

@@ -306,3 +306,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - not recorded
      - Release 1.2
+   * - clock-path slew limit and macro clock trees
+     - a3dc173
+     - routed, sign-off slack, electrical and clocks
+     - +15.2
+     - 0
+     - +11.9 at FF
+     - not recorded
+     - 0
+     - 41,755 (cells, flow report)
+     - Clock-path slew and the macro clocks
