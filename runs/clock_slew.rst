@@ -161,11 +161,18 @@ Sign-off timing of run 4
    * - slack and electrical checks
      - PASS (36 and 13 items)
      - PASS
+   * - clocks check
+     - not ended, see below
+     - PASS
 
 The worst setup path at SS ends at ``u_rob.g_ret[7].u_ret_link.beat[262]`` and the worst hold at FF
 at a scan input of the scoreboard. The sign-off's slew report at SS lists a data pin as its worst
 (+85.6 ps of slack against 320 ps) and no clock pin, although its effective constraints hold the
 67 ps clock-path limit, so the clock tree report remains the check of that limit.
+
+The clocks check of that run had not ended 45 minutes after the start, its timing audit sessions
+still running, so its verdict (register clock-pin slew at TT, port-register skew) is not part of
+this record. The clock tree report's own figure for the register clock pins is 30.6 ps at TT.
 
 The whole ``make signoff`` was not run. Its own checks would stop at the clock tree report on this
 layout, and the checks after it (aclk offset, views) were not run on it.

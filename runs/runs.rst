@@ -308,7 +308,7 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - Release 1.2
    * - clock-path slew limit and macro clock trees
      - a3dc173
-     - routed, sign-off slack, electrical and clocks
+     - routed, sign-off slack and electrical (clocks check not ended)
      - +15.2
      - 0
      - +11.9 at FF
