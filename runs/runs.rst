@@ -326,3 +326,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 41,720 (cells and macros)
      - Global route overflow
+   * - clock-path slew limit and macro clock trees
+     - a3dc173
+     - routed, sign-off slack and electrical (clocks check not ended)
+     - +15.2
+     - 0
+     - +11.9 at FF
+     - not recorded
+     - 0
+     - 41,755 (cells, flow report)
+     - Clock-path slew and the macro clocks
