@@ -25,4 +25,7 @@ check_placement
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 ::report_corner_timing "after the ECO"
 puts "ECO: [llength [get_cells -quiet hold*]] hold buffers in the layout"
+
+# Step cells up in threshold where the routed slack allows
+source $::env(FLOW_ROOT)/vt_recovery.tcl
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
