@@ -65,6 +65,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_pre.tcl
 # Hold repair on the routed layout
 # Flat timing at sign-off has read hold a few picoseconds worse than the flow's extraction, so the ECO aims 8 ps above it.
 export ECO_HOLD_MARGIN = 8
+# The threshold recovery after it keeps the worst setup slack at 10 ps or at its routed value, if that is lower,
+# because sign-off has read setup about 5 ps better than the flow's extraction.
+export VT_RECOVERY_FLOOR = 10
 
 # Final report with parasitics read for each corner
 # The static drop is judged at sign-off from the bump sources, so the report's own analysis, which stops on the

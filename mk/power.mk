@@ -25,14 +25,3 @@ power-account:
 	cat $(POWER_ACCOUNT)/power.txt
 
 account: cell-account power-account
-
-# Step cells up in threshold where the routed slack at both corners allows, into a layout of its own
-RECOVERY_OUT      := $(abspath $(BUILD)/recovery)
-RECOVERY_FLOOR_PS ?= 5
-.PHONY: vt-recovery
-vt-recovery:
-	mkdir -p $(RECOVERY_OUT)
-	RECOVERY_OUT=$(RECOVERY_OUT) RECOVERY_FLOOR_PS=$(RECOVERY_FLOOR_PS) \
-	  $(FLOW_MAKE) $(KEEP_SYNTH) run RUN_SCRIPT=$(abspath scripts/vt_recovery.tcl) RUN_LOG_NAME_STEM=6_vt_recovery
-	grep -q "^Recovery: wrote" $(FLOW_LOGS)/6_vt_recovery.log
-	for file in 1_2_yosys.v 6_final.gds power_sources.toml; do ln -sf $(FLOW_RESULTS)/$$file $(RECOVERY_OUT)/$$file; done

@@ -1,21 +1,8 @@
 # Threshold recovery on the routed layout
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(FLOW_ROOT)/timing_summary.tcl
-load_design 6_final.odb 6_final.sdc
-
-set out $::env(RECOVERY_OUT)
-file mkdir $out
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-# Time the routed layout as the hold repair does
-set ::clock_tree_built 1
-source $::env(IWAN_SDC)
-set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-::report_corner_timing "routed, before the threshold recovery"
-
+# Step cells up in threshold where the extracted slack at both corners allows
+# Where a path has room, an SLVT or LVT cell only adds leakage and internal power. The masters of one cell in
+# the three thresholds share their footprint and pins, so the swap needs no new placement or routing.
 proc ::worst {side} {
     sta::worst_slack_cmd $side
 }
@@ -24,7 +11,7 @@ proc ::worst {side} {
 # Slower cells on the launch side only delay data, so hold slack can only grow; it is checked all the same.
 set setup_start [::worst max]
 set hold_start [::worst min]
-set floor_ps [expr {$::env(RECOVERY_FLOOR_PS) * 1e-12}]
+set floor_ps [expr {$::env(VT_RECOVERY_FLOOR) * 1e-12}]
 set setup_floor [expr {min($setup_start, $floor_ps)}]
 set hold_floor [expr {min($hold_start, 0.0)}]
 puts [format "Recovery: routed setup slack %.1f ps, hold slack %.1f ps, setup floor %.1f ps" \
@@ -121,15 +108,3 @@ foreach {step threshold_ps} {SL>R 120 L>R 120 SL>R 60 L>R 60 SL>L 60 SL>R 35 L>R
 
 ::report_corner_timing "after the threshold recovery"
 dict for {step count} $swaps { puts "Recovery: $step $count cells" }
-
-# Write the recovered layout beside the build's own
-set physical {}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-    }
-}
-write_def $out/6_final.def
-write_verilog -remove_cells $physical $out/6_final.v
-write_db $out/6_final.odb
-puts "Recovery: wrote $out"
