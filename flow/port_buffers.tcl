@@ -43,3 +43,12 @@ foreach bterm [$block getBTerms] {
     incr kept
 }
 puts "Port buffers: $added added, $kept kept"
+
+# Drive rst_n through a fast buffer
+# The reset is bounded to one period of clk from the clock edge, and its input delay counts from the mean clock
+# arrival, so with a tree of about 470 ps at SS the pin has about 80 ps to the synchronizer's first stage.
+set reset_buffer [::port_buffer [$block findBTerm rst_n]]
+$reset_buffer setDoNotTouch 0
+$reset_buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+$reset_buffer setDoNotTouch 1
+puts "Port buffers: [$reset_buffer getName] on rst_n is a [[$reset_buffer getMaster] getName]"
