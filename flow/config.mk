@@ -54,7 +54,10 @@ export SETUP_SLACK_MARGIN = 20
 # Clock tree by hooks; the post hook repairs timing once the tree stands
 export PRE_CTS_TCL = $(FLOW_ROOT)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/cts_post.tcl
-export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R -apply_ndr none
+# The tree aims at three quarters of the clock-path transition limit (a load ratio of 0.45 against 0.6), because
+# long tree nets came out up to a quarter slower once routed than the placement estimate that the tree is built on.
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R -apply_ndr none \
+                  -load_ratio 0.45
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing on M2 to M7 with M1 for pin access; M8 and M9 carry power only
