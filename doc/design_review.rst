@@ -18,6 +18,14 @@ access, write queues that drain in any order, one-beat return links, a three-bea
 behind an output register, a shared dispatch skid register, port handshakes gated by the reset, and
 always-on gates enabled by ``~scan_en``.
 
+Rows DR23 and DR24 come from a check of the release 1.3 changes: fine clock gates that synthesis infers
+from register enables below the coarse gates, the registered row of the granted bus, and lane 0's
+refill selects split over even and odd entries. The same check found these consistent: the registered
+row against the bus registers' next state in every case of reuse, drop, reload, stall and reset, the
+even and odd selects over every head position and the wrap from 2,047 to 0, scan shift through the
+inferred gates with ``scan_en`` on their test enables, the four-state reset check on the synthesized
+netlist with the gates, and the register count.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 27 28
@@ -284,3 +292,21 @@ always-on gates enabled by ``~scan_en``.
        ``test=tag_errors`` and ``test=late_return`` pass, and the routed netlist is proved equal to
        the RTL. With the registered row, +76.1 ps into ``entry_stale`` with the flow's parasitics
        (run record Area recovery).
+   * - DR23
+     - ``blend_ready`` reaches the enables of about 144 fine gates on the retire stage's output and
+       queue registers. A gate's enable must settle before the gate's own clock, which arrives about
+       176 ps before the mean register arrival from which the port's 430 ps budget counts. With the
+       flow's parasitics and no derate the worst such path had +27.4 ps at SS, and about +2 ps by
+       hand with the sign-off's 5% derates. It is a port to clock gate path of the kind of DR18.
+     - moderate
+     - None in the design: the path is timed by the sign-off at every corner and mode like any
+       other, and the gates on the retire stage save about 2.7 mW of the busy power.
+     - Sign-off setup at SS on the release 1.3 layout (run record Release 1.3), which names the
+       worst path into a fine gate's enable.
+   * - DR24
+     - The specification still described 2,048:1 selects for lane 0's refill, the per-bus lookup of
+       DR22, and gave no account of the fine gates.
+     - minor
+     - The specification's ready-bit, clock gating and RTL freeze sections and row DR22 were
+       brought up to date.
+     - This table and the specification.
