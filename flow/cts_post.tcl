@@ -33,7 +33,8 @@ estimate_parasitics -placement
 ::report_clock_trees "as built"
 
 # Size up the clock drivers whose loads are over the clock-path transition limit at SS
-# The layout's extracted slew differs from the placement estimate, so the drivers are sized to 95% of the limit.
+# Long tree nets came out up to a quarter slower once routed than the placement estimate, so the drivers are
+# sized to 80% of the limit.
 proc ::clock_tree_loads {} {
     set block [ord::get_db_block]
     set loads [dict create]
@@ -73,7 +74,7 @@ set ::clock_sizes {
 }
 create_ndr -name clock_wide -width {M2:M7 *2} -spacing {M2:M7 *2}
 proc ::repair_clock_slew {limit} {
-    set target [expr {0.95 * $limit}]
+    set target [expr {0.8 * $limit}]
     set block [ord::get_db_block]
     for {set pass 0} {$pass < 4} {incr pass} {
         set resized 0
@@ -96,8 +97,8 @@ proc ::repair_clock_slew {limit} {
             }
 
             # Split the loads of a driver that has no larger size into two halves by place
-            # This adds a level below the driver, so it is done only where the estimate is over the limit itself.
-            if {$slew <= $limit || [llength $pins] < 2 || ![regexp {^BUF} $master]} {
+            # This adds a level below the driver, so it is done only where the estimate is over 90% of the limit.
+            if {$slew <= 0.9 * $limit || [llength $pins] < 2 || ![regexp {^BUF} $master]} {
                 continue
             }
             set places [lmap pin $pins {
@@ -293,6 +294,8 @@ for {set delays 0} {$delays < $delay_steps} {incr delays} {
 }
 
 # Keep the chosen step and take the later buffers out again
+# A step counts only where its branch slew is within 80% of the limit in the estimate, as for the tree's drivers:
+# bank 3's branches straight on its gate net read 73 ps once routed.
 dict for {net_name branches} $::macro_roots {
     set best_setup -1e9
     dict for {delays result} [dict get $delay_results $net_name] {
@@ -302,7 +305,7 @@ dict for {net_name branches} $::macro_roots {
     set chosen ""
     dict for {delays result} [dict get $delay_results $net_name] {
         lassign $result buffers failing write_setup read_setup slew
-        if {min($write_setup, $read_setup) < $floor || $slew > $clock_path_slew} {
+        if {min($write_setup, $read_setup) < $floor || $slew > 0.8 * $clock_path_slew} {
             continue
         }
         if {$chosen eq "" || $buffers < $chosen_buffers} {
