@@ -50,8 +50,11 @@ $(SYNTH_DIR)/iwan_wpd.v: $(RTL_FILES) constraints/flow.sdc $(SYNTH_SCRIPT) $(SEN
 
 # Floorplan, macros, pins, scan swap and power grid
 # The netlist is copied only when its content differs, so that a synthesis rerun with the same result keeps the layout.
+# The constraints' copy, which the flow reads up to the clock tree, is renewed the same way, since the flow makes it
+# only with the netlist.
 floorplan: $(NETLIST)
 	cmp -s $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || $(FLOW_MAKE) $(abspath $(FLOW_RESULTS)/1_2_yosys.v)
+	cmp -s constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc || cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(call CHECK_STAMP,floorplan,1_synth.odb)
 	$(FLOW_MAKE) $(KEEP_SYNTH) floorplan
 	$(call WRITE_STAMP,floorplan)
