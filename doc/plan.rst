@@ -1243,7 +1243,10 @@ with the changes, and the routed netlist is proved equal to the changed RTL. Tog
 synthesis to 83,544 cells (17,904 registers) and 11,780 um2 of standard cells, from 79,746 cells and
 11,380 um2, almost all of it in the twelve added ready-bit selects. The outline stays as frozen, so
 the starting utilization rises from 56.1% to 56.7%. The area recovery in the last row brings
-synthesis back to 79,206 cells (17,939 registers) and the starting utilization to 55.8%.
+synthesis back to 79,206 cells (17,939 registers) and the starting utilization to 55.8%. The fine clock
+gates that synthesis infers since release 1.3 (Clock gating) are no RTL change, but they replace the
+enable multiplexers of 6,976 register bits with 465 gates, which brings synthesis to 71,660 cells and
+the starting utilization to 54.5% (35,735 um2 with the macros, in the frozen core of 66,478 um2).
 
 .. list-table::
    :header-rows: 1
