@@ -294,8 +294,8 @@ for {set delays 0} {$delays < $delay_steps} {incr delays} {
 }
 
 # Keep the chosen step and take the later buffers out again
-# A step counts only where its branch slew is within 80% of the limit in the estimate, as for the tree's drivers:
-# bank 3's branches straight on its gate net read 73 ps once routed.
+# A step counts only where its branch slew is within 90% of the limit in the estimate: bank 3's branches straight
+# on its gate net read 73 ps once routed at 95%, and 80% left two banks on steps that need some 3,600 hold buffers.
 dict for {net_name branches} $::macro_roots {
     set best_setup -1e9
     dict for {delays result} [dict get $delay_results $net_name] {
@@ -305,7 +305,7 @@ dict for {net_name branches} $::macro_roots {
     set chosen ""
     dict for {delays result} [dict get $delay_results $net_name] {
         lassign $result buffers failing write_setup read_setup slew
-        if {min($write_setup, $read_setup) < $floor || $slew > 0.8 * $clock_path_slew} {
+        if {min($write_setup, $read_setup) < $floor || $slew > 0.9 * $clock_path_slew} {
             continue
         }
         if {$chosen eq "" || $buffers < $chosen_buffers} {
