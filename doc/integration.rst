@@ -210,11 +210,13 @@ on the chip side.
    * - ``core0`` to ``core3`` links and credits
      - north
      - M5, M7
-     - Core k above slices 2k and 2k+1 of the macro rows, about 503 pins each.
+     - Core k above slices 2k and 2k+1 of the macro rows, about 503 pins each. Core 1's pins leave
+       out the span of the sensor's keep-out (107.25 to 127.25 um from the west die edge), 252 of
+       them west of it and the rest east.
    * - ``core4`` to ``core7`` links and credits
      - south
      - M5, M7
-     - Core k+4 opposite core k.
+     - Core k+4 opposite core k, core 5 with the same gap as core 1.
    * - ``scan_*``, ``test_mode``, ``axi_*``, ``clk``, ``aclk``, ``sens_clk``, ``rst_n``,
        ``aresetn``, ``ras_*``
      - west

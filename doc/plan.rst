@@ -674,7 +674,8 @@ Pins
    * - ``core4`` to ``core7`` links and credits
      - south
      - M5, M7
-     - core k+4 opposite core k, about 2,000 pins
+     - core k+4 opposite core k, about 2,000 pins; cores 1 and 5 leave out the span of the
+       sensor's keep-out, so that no net has to turn at its corners
    * - ``ras_*``, ``axi_*``
      - west
      - M4, M6
