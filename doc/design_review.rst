@@ -301,8 +301,9 @@ netlist with the gates, and the register count.
      - moderate
      - None in the design: the path is timed by the sign-off at every corner and mode like any
        other, and the gates on the retire stage save about 2.7 mW of the busy power.
-     - Sign-off setup at SS on the release 1.3 layout (run record Release 1.3), which names the
-       worst path into a fine gate's enable.
+     - Sign-off setup at SS, TT and FF in both modes passes on the release 1.3 layout, every path
+       into a fine gate's enable included (run record Release 1.3 recovery pass). The slack of that
+       path was not read out on its own.
    * - DR24
      - The specification still described 2,048:1 selects for lane 0's refill, the per-bus lookup of
        DR22, and gave no account of the fine gates.
