@@ -817,12 +817,14 @@ these ratios over every pin of the trees:
 The lowest ratio, 1.13 at a macro clock pin at the end of its stub, gives 60 x 1.13 = 67.8 ps, which
 is rounded down to 67 ps. A pin at the limit at SS then has at most 59.3 ps at TT.
 
-After the macros are hung, the flow reads the slew at every load of every clock driver in the
-placement estimate at SS. A driver whose loads are over 95% of the limit is sized up (buffers up to
-``BUFx24``, gates up to ``ICGx5``). Where a buffer has no larger size and the estimate is over the
-limit itself, its loads are split by place under two ``BUFx12f`` buffers, which adds a level to that
-branch. The macro buffers are left out, because the estimate prices their wide stubs far above the
-routed slew.
+The tree builder aims at three quarters of the limit (a load ratio of 0.45), because long tree nets
+came out up to a quarter slower once routed than the placement estimate that it builds on. After the
+macros are hung, the flow reads the slew at every load of every clock driver in the placement
+estimate at SS. A driver whose loads are over 80% of the limit is sized up (buffers up to ``BUFx24``,
+gates up to ``ICGx5``). Where a buffer has no larger size and the estimate is over 90% of the limit,
+its loads are split by place under two ``BUFx12f`` buffers, which adds a level to that branch. A
+macro branch step counts only where its branch slew is within 90% of the limit. The macro buffers are
+left out of the sizing, because the estimate prices their wide stubs far above the routed slew.
 
 The clock tree report (``make clock-report``) reads the slew at every pin of every tree (buffers,
 gates, register, macro and sensor clock pins, and any other cell on a clock net) of the routed layout
@@ -832,17 +834,19 @@ pin is over it. It runs in the project's own checks after sign-off.
 Measured trees
 ~~~~~~~~~~~~~~
 
-The table gives the trees of the layout built at commit a3dc173 from the clock tree report (``make clock-report``), which times
-the routed layout with its parasitics in one session for each mode and corner. Insertion is the
-mean latency of a group's registers, midway between early and late arrival, skew is the spread
-between its earliest and latest register, and slew is the worst at any pin of its tree. The two
-modes give the same figures. The report's method and the first pass's figures are recorded in
-Clock trees of the final layout, and the limit and the macro clocking in Clock-path slew and the
-macro clocks.
+The table gives the trees of the release 1.3 layout (commit 8872a2f) from the clock tree report
+(``make clock-report``), which times the routed layout with its parasitics in one session for each
+mode and corner. Insertion is the mean latency of a group's registers, midway between early and late
+arrival, skew is the spread between its earliest and latest register, and slew is the worst at any
+pin of its tree. A coarse gate's row counts the registers that it clocks directly, and the fine
+gates' row those behind the fine gates below all of them. The two modes give the same figures. The
+report's method and the first pass's figures are recorded in Clock trees of the final layout, and
+the limit and the macro clocking in Clock-path slew and the macro clocks and Release 1.3 recovery
+pass.
 
-.. list-table:: Clock trees of the layout (ps)
+.. list-table:: Clock trees of the release 1.3 layout (ps)
    :header-rows: 1
-   :widths: 26 10 8 12 10 12 10 12
+   :widths: 30 10 8 12 8 12 8 12
 
    * - clock and gate
      - registers
@@ -852,127 +856,110 @@ macro clocks.
      - insertion at FF
      - skew at FF
      - worst slew at SS
-   * - ``clk``, ``g_cg_bank[0].u_cg_bank``
-     - 538
-     - 8
-     - 415.0
-     - 28.6
-     - 235.9
-     - 18.3
-     - 67.5
-   * - ``clk``, ``g_cg_bank[1].u_cg_bank``
-     - 538
-     - 8
-     - 411.3
-     - 12.6
-     - 221.4
-     - 11.1
-     - 60.2
-   * - ``clk``, ``g_cg_bank[2].u_cg_bank``
-     - 538
-     - 8
-     - 406.5
-     - 12.0
-     - 221.1
-     - 5.4
-     - 61.9
-   * - ``clk``, ``g_cg_bank[3].u_cg_bank``
-     - 538
-     - 8
-     - 419.9
-     - 5.0
-     - 233.9
-     - 4.4
-     - 73.4
-   * - ``clk``, ``u_cg_always``
-     - 189
+   * - ``clk``, ``u_cg_ret``
+     - 2,249
      - 0
-     - 364.6
-     - 12.0
-     - 198.5
-     - 9.3
-     - 58.3
+     - 429.7
+     - 22.6
+     - 234.7
+     - 16.7
+     - 53.1
    * - ``clk``, ``u_cg_dsp``
-     - 2,325
+     - 1,865
      - 0
-     - 391.2
-     - 46.4
-     - 218.9
-     - 31.2
-     - 67.4
+     - 442.1
+     - 19.0
+     - 239.6
+     - 12.1
+     - 63.1
+   * - ``clk``, ``u_cg_retire``
+     - 41
+     - 8
+     - 448.9
+     - 6.7
+     - 245.2
+     - 4.6
+     - 63.5
+   * - ``clk``, ``g_cg_bank[0..3].u_cg_bank``
+     - 32
+     - 32
+     - 422.6 to 460.7
+     - 8.2
+     - 229.4 to 247.4
+     - 7.3
+     - 62.6
    * - ``clk``, ``u_cg_front``
      - 1,131
      - 0
-     - 374.5
-     - 73.2
-     - 210.2
-     - 48.9
-     - 61.4
+     - 428.8
+     - 23.0
+     - 233.4
+     - 15.0
+     - 55.1
    * - ``clk``, ``u_cg_packer``
      - 2,724
      - 0
-     - 385.8
-     - 8.3
-     - 216.5
-     - 7.0
-     - 63.9
-   * - ``clk``, ``u_cg_ret``
-     - 3,305
-     - 0
-     - 400.4
-     - 26.9
-     - 221.9
-     - 22.4
-     - 67.5
-   * - ``clk``, ``u_cg_retire``
-     - 3,279
-     - 8
-     - 417.7
-     - 16.7
-     - 239.3
-     - 17.1
-     - 67.8
+     - 430.9
+     - 6.6
+     - 233.5
+     - 7.1
+     - 54.9
    * - ``clk``, ``u_cg_sb``
-     - 2,668
+     - 2,667
      - 0
-     - 402.3
-     - 37.8
-     - 231.5
-     - 26.2
-     - 68.9
+     - 441.4
+     - 13.5
+     - 241.0
+     - 12.0
+     - 53.0
+   * - ``clk``, ``u_cg_always``
+     - 189
+     - 0
+     - 433.4
+     - 12.5
+     - 231.7
+     - 7.5
+     - 46.1
+   * - ``clk``, 460 fine gates
+     - 6,910
+     - 0
+     - 451.9
+     - 14.7
+     - 244.7
+     - 11.2
+     - 55.7
    * - ``clk``, all registers
-     - 17,773
+     - 17,808
      - 40
-     - 400.0
-     - 73.2
-     - 225.1
-     - 52.6
-     - 73.4
-   * - ``aclk``, ``u_cg_axi``
+     - 441.6
+     - 56.7
+     - 239.7
+     - 35.0
+     - 63.5
+   * - ``aclk``, ``u_cg_axi`` and 5 fine gates
      - 131
      - 0
-     - 403.4
-     - 5.3
-     - 209.5
-     - 6.1
-     - 58.5
+     - 438.1
+     - 6.2
+     - 226.3
+     - 6.4
+     - 41.5
    * - ``sens_clk``, sensor ``CLK``
      - 0
      - 1
-     - 126.0
-     -
-     - 70.4
-     -
+     - 126.8
+     - 
+     - 
+     - 
      - 24.0
 
-``aclk`` reaches its registers 3.4 ps after ``clk`` at SS and 15.6 ps before it at FF, within the 20 ps
-above. At SS the bank macros lead their registers by 14 to 35 ps and the ``g_pos`` macros lead the
-retire registers by 63 ps. The worst register clock pin is 30.6 ps at TT and the worst macro clock
-pin 56.7 ps. The layout still misses the 67 ps limit at SS on 17 pins, the worst 73.4 ps at the
-branch buffers of ``g_cg_bank[3]``, and the others between 67.1 and 69.7 ps at leaf buffer inputs of
-the register tree. At TT and FF every pin is within it. Skew inside ``u_cg_front`` (73.2 ps) and
-``u_cg_dsp`` (46.4 ps) is larger than in release 1.2, because splitting the loads of a few drivers
-added a level to some of their branches.
+``aclk`` reaches its registers 3.5 ps before ``clk`` at SS and 13.4 ps before it at FF, within the
+20 ps above. The macros of banks 1 and 2 and the position macros lead the registers of their gates
+(by 50 to 100 ps at SS), while those of banks 0 and 3 come 30 to 60 ps after the write queue
+registers behind their fine gates, because the macro branch steps that would lead them broke the
+slew limit in the estimate. The worst clock pin is 63.5 ps at SS, 55.1 ps at TT and 51.2 ps at FF, at
+the clock pin of a position macro, and no pin of any tree is over the 67 ps limit at any corner. The
+worst register clock pin is 43.4 ps at TT.
 
 Timing budgets
 --------------
