@@ -226,11 +226,19 @@ def clock_picture(layout, regions, clock_nets, path, width):
     picture.add(cells, "#27303f")
     picture.add(macros, "#161616", "#5a5a5a")
     picture.add(sensor, "#5a5a5a")
-    gates = sorted(group for group in wires if not group.endswith("trunk") and not group.startswith("u_cg_axi"))
+    # Draw the trees of the fine gates that synthesis infers in one colour below the coarse gates' own
+    fine = [group for group in wires if group.startswith("clockgate")]
+    gates = sorted(group for group in wires
+                   if not group.endswith("trunk") and not group.startswith("u_cg_axi") and group not in fine)
     if len(gates) > len(GROUP_COLOURS):
         sys.exit(f"ERROR {len(gates)} clock gate groups, colours for {len(GROUP_COLOURS)}")
     for gate, colour in zip(gates, GROUP_COLOURS):
         picture.add(wires[gate], colour, label=short_name(gate))
+    if fine:
+        fine_wires = db.Region()
+        for group in fine:
+            fine_wires += wires[group]
+        picture.add(fine_wires, "#9a6324", label=f"{len(fine)} fine gates")
     fixed = [("u_cg_axi", "#f032e6", 1, "aclk"), ("aclk trunk", "#f032e6", 2, None),
              ("sens_clk trunk", "#a0a0a0", 2, "sens_clk"), ("clk trunk", "#ffffff", 3, "clk trunk")]
     for group, colour, line_width, label in fixed:
