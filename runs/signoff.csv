@@ -10,16 +10,16 @@ iwan_wpd,bench_ooo_out_quads_per_cycle,2
 iwan_wpd,bench_out_quads_per_cycle,2
 iwan_wpd,bench_retire_latency_cycles,7
 iwan_wpd,bench_throttled_issue_ratio,0.508
-iwan_wpd,cell_area_um2,16254
+iwan_wpd,cell_area_um2,15011.2
 iwan_wpd,core_area_um2,66466.9
 iwan_wpd,die_area_um2,68807.9
 iwan_wpd,excepted_endpoints,26
 iwan_wpd,exceptions,10
-iwan_wpd,hold_slack_ns,0.007546
+iwan_wpd,hold_slack_ns,0.012198
 iwan_wpd,max_delays_ns,6.856
 iwan_wpd,period_ns,0.952
-iwan_wpd,power_mw,283.47
-iwan_wpd,setup_slack_ns,0.014802
-iwan_wpd,synth_cells,83503
-iwan_wpd,timed_endpoints,81242
-iwan_wpd,wire_length_um,1.6832e+06
+iwan_wpd,power_mw,276.103
+iwan_wpd,setup_slack_ns,0.023305
+iwan_wpd,synth_cells,71619
+iwan_wpd,timed_endpoints,82297
+iwan_wpd,wire_length_um,1.5499e+06
