@@ -336,3 +336,103 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 41,755 (cells, flow report)
      - Clock-path slew and the macro clocks
+   * - fine clock gates in synthesis, scoreboard and retire left out
+     - 0ee4553 with those modules excluded (trial)
+     - ``make final``, then sign-off power
+     - -13.9 (final)
+     - -759 (final)
+     - +5.1 at FF (final)
+     - 312 at the end
+     - 0
+     - 36,655 (synthesis)
+     - Release 1.3 recovery pass (56.79 mW)
+   * - fine clock gates in synthesis, scoreboard left out
+     - 0ee4553 (kept release 1.2 build)
+     - ``make final``, then sign-off power
+     - +15.6 (final)
+     - 0
+     - +10.1 at FF (final)
+     - 336 at the end
+     - 0
+     - 36,370 (synthesis)
+     - Release 1.3 recovery pass (54.06 mW)
+   * - fine clock gates and the area recovery RTL
+     - 47a7345 (kept build)
+     - ``make final``, then sign-off power
+     - +15.8 (final)
+     - 0
+     - +9.1 at FF (final)
+     - 270 at the end
+     - 0
+     - 35,735 (synthesis)
+     - Release 1.3 recovery pass (54.07 mW)
+   * - the same without the timing-driven placement's buffers
+     - 47a7345 with ``GPL_KEEP_OVERFLOW = 0`` (trial)
+     - ``make final``, then sign-off power
+     - -2.5 (final)
+     - -3.7 (final)
+     - +10.3 at FF (final)
+     - 160 at the end
+     - 0
+     - 35,735 (synthesis)
+     - Release 1.3 recovery pass (56.63 mW, not taken)
+   * - area recovery, fine gates, pin gap and reserves, threshold recovery
+     - f0f6b93 before the clock merge (kept build, old constraints copy)
+     - ``make final``, sign-off slack and power
+     - -4.3 (sign-off, ``core4_ret_valid``), +19.4 (final)
+     - -36 (sign-off)
+     - +11.6 at FF (final)
+     - 15 at the end
+     - 0
+     - 35,735 (synthesis)
+     - Release 1.3 recovery pass (52.77 mW)
+   * - clock slew trials on the integrated design
+     - 4a4105f to 52a2c43 (kept builds, old constraints copy)
+     - ``make final`` and the clock tree report, six runs
+     - -60.9 to +16.8 (final)
+     - 
+     - +8.3 to +13.1 at FF (final)
+     - 6 to 13 at the end
+     - 0
+     - 35,735 (synthesis)
+     - Release 1.3 recovery pass (1 to 43 clock pins over 67 ps)
+   * - clean clone of the integrated design
+     - 52a2c43
+     - ``make final``, clock tree report PASS (63.9 ps)
+     - +22.3 (final)
+     - 0
+     - +12.8 at FF (final)
+     - 10 first, 71 at the end
+     - 0
+     - 35,735 (synthesis)
+     - Release 1.3 recovery pass
+   * - macro branch steps within 90% of the slew limit
+     - 8872a2f (the clean build of 52a2c43 from the tree on)
+     - ``make final``, clock tree report PASS (63.5 ps)
+     - +17.7 (final)
+     - 0
+     - +12.5 at FF (final)
+     - 8 at the end
+     - 0
+     - 35,735 (synthesis)
+     - Release 1.3 recovery pass
+   * - whole sign-off run with ``--record`` on the release 1.3 layout
+     - 8872a2f
+     - whole sign-off (106 min 37 s at ``-j 8``), SIGNOFF PASS with 29 checks; own checks pass
+     - +23.3
+     - 0
+     - +12.2 at FF
+     - 8 at the end of the grt stage
+     - 0
+     - 68,808 (die); 15,011 (cells)
+     - Release 1.3 recovery pass
+   * - DRC draws on the release 1.3 layout
+     - 8872a2f
+     - ``signoff run --only drc --seed N`` for seeds 2 to 6, each pass
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 (365 of 722 windows with the default draw)
+     - not recorded
+     - Release 1.3 recovery pass
