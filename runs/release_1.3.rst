@@ -51,7 +51,7 @@ project's own checks on the same build.
      - 0
    * - DRC windows checked
      - about 301 of 722 over five draws
-     - 365 of 722 over six draws, no marker beyond the stock rules (``record`` and seeds 2 to 6)
+     - 395 of 722 over eight draws, no marker beyond the stock rules (``record`` and seeds 2 to 7 and 9)
      - all 722
    * - setup at SS, hold at SS/TT/FF, both modes
      - +14.8 ps, +7.5 ps
@@ -386,7 +386,7 @@ window), 20 of 20 gate traces closing within 1 cycle (limit 4), SLVT 4.31% of 10
 floorplan 10 of 10 items with 54.5% starting utilization, ``VDDTS`` drop 0.086%, four-state reset on
 RTL and netlist (32 control outputs known), scan shift through all 16 chains, sensor views, the clock
 tree report (no pin over 67 ps), the ``aclk`` offset check (worst +12.5 ps hold at FF, +18.6 ps setup
-at SS with ``aclk`` 10 ps off) with equivalence of the routed netlist, and VIEWS_CHECK.
+at SS with ``aclk`` 10 ps off) with equivalence of the routed netlist, and 6 of 6 view checks.
 
 DRC windows
 -----------
@@ -404,16 +404,27 @@ each run from its clips (``runs/drc_windows``, one file a draw) and counts their
        4  pass          0         197335      145   41      320
        5  pass          0         202593      145   23      343
        6  pass          0         197494      145   22      365
-    365 of 722 windows checked at least once (38 x 19 windows of 9.762 x 9.763 um)
+       7  pass          0         199538      145   13      378
+       9  pass          0         199270      145   17      395
+    395 of 722 windows checked at least once (38 x 19 windows of 9.762 x 9.763 um)
 
-Every draw passed with no marker beyond the 13 rules that stock blocks break. The 357 windows not yet
-drawn are listed by ``python3 scripts/drc_windows.py count runs/drc_windows/*.csv``; at this rate of
-new windows a draw, some of them (mostly over the macro rows and at the die's edges, which carry little
-signal wiring) may never be drawn, which the next draws will show.
+Every draw passed with no marker beyond the 13 rules that stock blocks break. Seeds 8 and 10 were
+stopped unfinished when the session ended and are not counted. Of the 327 windows not yet drawn,
+which ``python3 scripts/drc_windows.py count runs/drc_windows/*.csv`` lists by number and position,
+248 lie in the four window rows at each of the die's south and north edges (y below 39 um or above
+146 um), over the macro rows, which carry little signal wiring besides the retire bus on M6, and
+the other 79 are spread over the centre band. At 13 to 17 new windows a draw, many of the macro-row
+windows may never be drawn; the next draws will show it.
+
+CI
+--
+
+``.ci/run`` from a fresh clone at f470947 with an empty ``HOME`` passed its six steps in 16 min 2 s,
+with DRC draws running beside it.
 
 Not run
 -------
 
 The release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone); DRC draws beyond the
-record run's own; the global route without overflow; the mutants check at seeds other than the
+eight counted here; the global route without overflow; the mutants check at seeds other than the
 default.

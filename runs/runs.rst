@@ -428,11 +428,21 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - Release 1.3 recovery pass
    * - DRC draws on the release 1.3 layout
      - 8872a2f
-     - ``signoff run --only drc --seed N`` for seeds 2 to 6, each pass
+     - ``signoff run --only drc --seed N`` for seeds 2 to 7 and 9, each pass
      - not judged
      - not judged
      - not judged
      - not judged
-     - 0 (365 of 722 windows with the default draw)
+     - 0 (395 of 722 windows with the default draw)
+     - not recorded
+     - Release 1.3 recovery pass
+   * - CI from a fresh clone
+     - f470947
+     - ``.ci/run`` with an empty ``HOME``, 16 min 2 s wall with DRC draws on the machine, 6 of 6 steps pass
+     - flow: met
+     - 0
+     - met
+     - not judged
+     - 0
      - not recorded
      - Release 1.3 recovery pass
