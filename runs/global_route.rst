@@ -166,6 +166,105 @@ The grt stage's worst path is no longer the one from ``rst_n`` into the core res
 the enable of ``u_cg_front``, at -4.8 ps. Every path met setup in the final report. Final hold at
 FF is 0.3 ps below that of the release build and stays above the 8 ps that the ECO aims for.
 
+Release 1.3 layout: followpin via stacks
+----------------------------------------
+
+The grt stage of the release 1.3 layout (8872a2f) ended at 8 tracks on 8 edges. Six of them ran
+along a row. Five of those six routing cells held an M5 strap (x = 61.75, 77.95, 148.15 um, and
+142.75 um twice), and the sixth lay 0.3 um west of one (212.95 um), much as the eight such edges of
+aecff36 lay on or next to a strap column. The grid joins the M2 followpins to every M5 strap by a
+stack of three vias in every row, and the stack's landings on M3 and M4, about 0.1 um wide, close
+signal tracks. The VDD and VSS straps of a pair stand 0.19 um apart, so a routing cell of a strap
+column holds the stacks of both nets, about two a cell. After the first route the router's layer
+table put three of the eight edges on M2, one on M3 and four on M4.
+
+The sign-off drop allows fewer stacks. In the ``VDD`` voltage table of the ``record`` run (release
+1.3 record), the standard cells between y = 60 and 130 um, fillers and taps left out, averaged
+3.3 mV of drop next to a strap and 3.4 mV midway between two. The followpins thus carry about 0.1 mV
+of a worst drop of 11.2 mV, which lies at a macro. Three changes of the grid were tried, each run
+from the floorplan to the end of the grt stage with the 8872a2f netlist, at seven threads, in a
+build folder of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 10 12 22
+
+   * - change of the grid against 8872a2f
+     - first
+     - end
+     - hold buffers inserted at global route
+     - tightest area
+   * - none (8872a2f)
+     - 8
+     - 8
+     - 3,870
+     - (116.3, 144.8), 120%
+   * - VSS straps half a pitch (2.69 um) from the VDD straps
+     - 8
+     - 5
+     - 4,311
+     - (183.5, 37.6), 121%
+   * - the same, and each net's stacks on every other strap of the net
+     - 3
+     - 3
+     - 3,469
+     - (119.7, 141.4), 120%
+   * - the same, stacks on every third strap
+     - 4
+     - 43
+     - 3,558
+     - (177.8, 143.6), 121%
+
+With the straps apart, the remaining edges along a row moved with them into the new strap columns.
+With the stacks on every other strap, M3 and M4 offered 1.0% more tracks to the router than in
+8872a2f, and no M2 edge overflowed after the first route. The three edges left at the end of the
+stage lay at two kept strap columns (x = 77.95 and 142.75 um) and at the south mouth of the slice 1
+channel. A fresh global route of the stage's result, run once in the router with the stage's
+reserves by a script that is not kept in the project, ended at 13 tracks for this grid and at 10
+for the grid with stacks on every third strap. With grids this close in capacity the end figure
+moved from 3 to 43, so single-track edges of this kind come and go with small changes of the
+layout. A narrower M5 strap, whose vias would have smaller landings, was refused by the grid tool,
+which takes only M5 widths of 0.024 um and 0.12 um upwards in steps of 0.096 um.
+
+The run with stacks on every other strap was taken on to the final report. Detailed routing ended
+without a violation, the routed ECO brought the hold buffers to 14,219 (13,364 in 8872a2f), and the
+final report read -1.6 ps of setup at SS, from the port ``core7_dsp_ready`` into
+``u_dispatch.skid_full`` (8872a2f: +18.1 ps in its final report). The layout was therefore not
+taken for release 1.3. Its drop, DRC and the rest of the sign-off were not run.
+
+Release 1.3 layout: scan links by clock net
+------------------------------------------
+
+Of the release 1.3 layout's 13,364 hold buffers, 6,010 sit on scan paths, where a scan link joins
+registers on different clock gates and so carries the skew between their trees. The scan stitching
+orders each chain by place alone. A trial ordered each chain in windows 10 um wide and, within a
+window, by the registers' clock net, each window starting on the net that the last one ended on.
+From the floorplan to the end of the grt stage with the 8872a2f netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - chain order
+     - hold buffers inserted at the tree
+     - at global route
+     - first route
+     - end
+   * - by place (8872a2f)
+     - 7,521
+     - 3,870
+     - 8
+     - 8
+   * - by clock net within 10 um windows
+     - 6,320
+     - 4,059
+     - 11
+     - 8
+
+The trials of the grid above, with the chains ordered by place, inserted 6,731 and 8,335 hold
+buffers at the tree, so the lower count lies within the spread that placement alone gives. The
+overflow did not fall, and the change was not taken. The run stopped at the grt stage.
+
 Not met and not checked
 -----------------------
 

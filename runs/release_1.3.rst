@@ -192,6 +192,14 @@ M3, M5 and M7, and more rounds of the first route (not kept; run record Global r
 the macro clocking that cut the hold buffers on macro inputs (kept). Every remaining edge is over by
 one track, and the first route before the stage's repair ends at 8 as well.
 
+Two more attempts followed on the 8872a2f netlist (run record Global route overflow, sections on
+followpin via stacks and scan links). Six of the eight edges lay in or beside routing cells of M5
+strap columns, where the grid's via stacks from the followpins close M3 and M4 tracks. With the VSS
+straps half a pitch from the VDD straps and the stacks on every other strap of each net, M3 and M4
+gained 1.0% of tracks and the stage ended at 3 tracks. The same grid with the stacks on every third
+strap ended at 43, and the layout with 3 tracks missed setup by 1.6 ps in the flow's final report.
+Scan chains ordered by clock net left the overflow at 8. Neither change was taken.
+
 Cell account
 ------------
 
