@@ -436,6 +436,26 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0 (395 of 722 windows with the default draw)
      - not recorded
      - Release 1.3 recovery pass
+   * - grid trials against the grt overflow (M5 straps apart, followpin stacks on every other or every third strap)
+     - 1245c8d with a changed grid script, 8872a2f netlist
+     - grt stage, three runs; the every-other-strap run to the final report
+     - -43.1 (grt) and -1.6 (final) for every other strap
+     - 
+     - +12.1 after the ECO for every other strap
+     - 5, 3 and 43 at the end
+     - 0 (every other strap)
+     - 35,735 (synthesis)
+     - Global route overflow (followpin via stacks)
+   * - scan chains ordered by clock net
+     - 1245c8d with a changed stitching script, 8872a2f netlist
+     - grt stage
+     - -17.0 (grt)
+     - 
+     - not judged
+     - 11 first, 8 at the end
+     - not routed
+     - 35,735 (synthesis)
+     - Global route overflow (scan links by clock net)
    * - CI from a fresh clone
      - f470947
      - ``.ci/run`` with an empty ``HOME``, 16 min 2 s wall with DRC draws on the machine, 6 of 6 steps pass
