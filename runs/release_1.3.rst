@@ -4,22 +4,25 @@ Release 1.3 recovery pass
 Release 1.3 takes standard-cell area back to the specification's starting utilization, cuts the
 standard-cell power of the busy window, and closes four findings from reading release 1.2: clock
 slew without a limit, global-route overflow that only the detailed router cleared, DRC on part of
-the die, and the cells that placement and repair added without an account. The layout that this
-record judges is that of commit 8872a2f (run ``layout`` below). It was built from a clean clone of
-52a2c43, whose inputs up to the clock tree are those of 8872a2f, and from the clock tree stage on
-with 8872a2f's tree script. Later commits change documents, records and a flow rule that only a kept
-build folder reads.
+the die, and the cells that placement and repair added without an account.
 
-This record holds the integrated layout and a whole sign-off run with ``--record`` on it. The
-release run itself, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, has not been made
-yet, and neither have the further DRC draws. Release 1.2 (f60ca55) stays the signed-off release.
+Release 1.3 is commit 1245c8d. Its ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+beside the locked limits and bench ended in SIGNOFF PASS, and every own check passed on the same
+build (run ``release``, Release run below). The clean clone laid out the layout of commit 8872a2f
+again: both final DEFs have the SHA-256 sum ee7dfd5e... (run ``layout`` below), and the two GDS
+files differ only in the date stamps of their structures. The 8872a2f layout was built from a
+clean clone of 52a2c43, whose inputs up to the clock tree are those of 8872a2f, and from the clock
+tree stage on with 8872a2f's tree script. Later commits change documents, records and a flow rule
+that only a kept build folder reads. Release 1.2 (f60ca55) can still be rebuilt from its commit, as
+the README says.
 
 Targets
 -------
 
-Each release 1.2 figure is from its release run. Each release 1.3 figure names its run: ``layout``
-is the flow at 8872a2f, ``record`` the whole sign-off run with ``--record`` on it, and ``own`` the
-project's own checks on the same build.
+Each release 1.2 figure is from its release run. Each release 1.3 figure names its run: ``release``
+is the release run at 1245c8d with its own checks, ``layout`` the flow at 8872a2f, whose layout the
+release run built again, and ``record`` the earlier whole sign-off run with ``--record`` on the
+8872a2f build, whose figures the release run repeated to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -27,23 +30,23 @@ project's own checks on the same build.
 
    * - item
      - release 1.2
-     - release 1.3 layout
+     - release 1.3
      - target
    * - starting utilization in the 370.95 x 185.49 um outline
      - 56.7%
-     - 54.5% (``own``, floorplan check)
+     - 54.5% (``release``, floorplan check)
      - at most 56.0%
    * - standard-cell power, busy window, TT
      - 60.3 mW
-     - 52.8 mW (``record``)
+     - 52.8 mW (``release``)
      - at most 54.3 mW
    * - idle ratio
      - 5.9%
-     - 6.2%: 3.27 mW in the idle run against 52.8 mW (``own``)
+     - 6.2%: 3.26 mW in the idle run against 52.8 mW (``release``)
      - at most 15%
    * - worst clock slew at any tree pin, SS, both modes
      - 145.0 ps (no limit)
-     - 63.5 ps at a position macro's clock pin, no pin over 67 ps (``own``, clock tree report)
+     - 63.5 ps at a position macro's clock pin, no pin over 67 ps (``release``, clock tree report)
      - at most 67 ps, the plan's figure
    * - global-route overflow at the end of the grt stage
      - 203 tracks on 203 edges
@@ -51,11 +54,11 @@ project's own checks on the same build.
      - 0
    * - DRC windows checked
      - about 301 of 722 over five draws
-     - 395 of 722 over eight draws, no marker beyond the stock rules (``record`` and seeds 2 to 7 and 9)
+     - 501 of 722 over 23 draws, no marker beyond the stock rules (``release``, ``record`` and seeds 2 to 7, 9 to 21 and 28 to 30); the 221 never drawn listed by position in ``runs/drc_windows/coverage.txt``
      - all 722
    * - setup at SS, hold at SS/TT/FF, both modes
      - +14.8 ps, +7.5 ps
-     - +23.3 ps setup (func SS), +12.2 ps hold (FF) (``record``)
+     - +23.3 ps setup (func SS), +12.2 ps hold (FF) (``release``)
      - at least 0
 
 Area
@@ -150,7 +153,7 @@ and the clean build met the limit where they had missed at 1 to 8 pins. A leaf b
 shorter distance between tree buffers were tried and left out: each added insertion delay, which the
 port budgets and the reset bound paid for (-60 ps and -28 ps of setup in the flow). On the layout the
 report reads 63.5 ps at SS at worst, at a position macro's clock pin, 55.1 ps at TT and 51.2 ps
-at FF, with no pin over the limit (``own``). The worst register clock pin is 56.2 ps at SS and 43.4
+at FF, with no pin over the limit (``release``). The worst register clock pin is 56.2 ps at SS and 43.4
 ps at TT, against the sign-off's 60 ps there (its own reading: 42.4 ps).
 
 The macros of banks 0 and 3 still come 30 to 60 ps after the write queue registers behind their fine
@@ -327,6 +330,36 @@ design differed from them (overflow 71 against 6 to 13, and no clock pin over th
 8). The floorplan rule now renews the copy when ``constraints/flow.sdc`` changes (22e0c9d). Every
 figure of this record's targets table is from the clean build.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of 1245c8d beside the locked limits
+and bench, with an empty build folder. It took 195 min 6 s: 7 min 31 s of synthesis, layout and
+views, 126 min 21 s of sign-off at ``-j 8`` (slower than the record run below, because DRC draws ran
+beside it), and 61 min 15 s of own checks. The sign-off's lines, with their notes, are in
+``runs/excerpts/release_1.3_signoff.txt``, and it ended as follows:
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 1674 s
+    PASS  routing      6 of 6 items passed, 1962 s
+    PASS  ir           3 of 3 items passed, 2050 s
+    PASS  drc          3 of 3 items passed, 2428 s
+    PASS  mutants      2 of 2 items passed, 2491 s
+    PASS  exceptions   3 of 3 items passed, 7571 s
+    PASS  clocks       13 of 13 items passed, 7572 s
+    PASS  constrained  19 of 19 items passed, 7573 s
+    PASS  sdc          22 of 22 items passed, 7579 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS iwan_wpd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv`` from the record run and found
+them equal. Every own check of ``make signoff`` passed on the same build, with the figures given
+below for the record run's build: idle ratio 6.2% (3.26 mW against 52.78 mW), SLVT 4.31%, starting
+utilization 54.5%, ``VDDTS`` drop 0.086%, worst clock-path slew 63.5 ps at SS with no pin over 67 ps,
+the ``aclk`` offset check and 6 of 6 view checks.
+
 Sign-off
 --------
 
@@ -401,28 +434,47 @@ DRC windows
 
 The deck checks 145 of the die's 722 windows in each run, and the draw favours windows with more
 signal wiring, so later draws add fewer new ones. ``scripts/drc_windows.py`` records the windows of
-each run from its clips (``runs/drc_windows``, one file a draw) and counts their union:
+each run from its clips (``runs/drc_windows``, one file a draw) and counts their union. The draws
+ran with ``signoff run signoff/iwan_wpd.toml --only drc --seed N``, each with its own ``--out``, on
+the 8872a2f GDS, which has the release run's geometry. The release run drew the default windows
+again and found the same 198,103 stock markers:
 
 .. code-block:: text
 
     seed  status  markers  stock markers  windows  new  covered
-    default  pass          0         198103      145  145      145
-       2  pass          0         201303      145   78      223
-       3  pass          0         202502      145   56      279
-       4  pass          0         197335      145   41      320
-       5  pass          0         202593      145   23      343
-       6  pass          0         197494      145   22      365
-       7  pass          0         199538      145   13      378
-       9  pass          0         199270      145   17      395
-    395 of 722 windows checked at least once (38 x 19 windows of 9.762 x 9.763 um)
+       2  pass          0         201303      145  145      145
+       3  pass          0         202502      145   85      230
+       4  pass          0         197335      145   54      284
+       5  pass          0         202593      145   36      320
+       6  pass          0         197494      145   30      350
+       7  pass          0         199538      145   17      367
+       9  pass          0         199270      145   18      385
+      10  pass          0         205455      145    8      393
+      11  pass          0         198223      145   13      406
+      12  pass          0         200252      145    9      415
+      13  pass          0         197087      145   10      425
+      14  pass          0         198792      145    7      432
+      15  pass          0         198887      145   10      442
+      16  pass          0         202172      145    4      446
+      17  pass          0         196540      145   11      457
+      18  pass          0         198140      145    8      465
+      19  pass          0         195677      145    7      472
+      20  pass          0         201637      145    4      476
+      21  pass          0         200198      145    5      481
+      28  pass          0         202001      145    2      483
+      29  pass          0         197249      145    5      488
+      30  pass          0         200199      145    6      494
+    default  pass          0         198103      145    7      501
+    501 of 722 windows checked at least once (38 x 19 windows of 9.762 x 9.763 um)
 
-Every draw passed with no marker beyond the 13 rules that stock blocks break. Seeds 8 and 10 were
-stopped unfinished when the session ended and are not counted. Of the 327 windows not yet drawn,
-which ``python3 scripts/drc_windows.py count runs/drc_windows/*.csv`` lists by number and position,
-248 lie in the four window rows at each of the die's south and north edges (y below 39 um or above
-146 um), over the macro rows, which carry little signal wiring besides the retire bus on M6, and
-the other 79 are spread over the centre band. At 13 to 17 new windows a draw, many of the macro-row
-windows may never be drawn; the next draws will show it.
+Every draw passed with no marker beyond the 13 rules that stock blocks break. Seed 8 was stopped
+unfinished in an earlier session and is not counted. After 23 draws, 501 of the 722 windows
+have been checked at least once, and 221 have never been drawn. Of these, 178 lie in the four
+window rows at each of the die's south and north edges (y below 39 um or above 146 um), over the
+macro rows, which carry little signal wiring besides the retire bus on M6, and 43 lie in the centre
+band. Each draw takes only about one window of each macro window row, and the last ten draws added
+2 to 11 new windows each. ``runs/drc_windows/coverage.txt``, which the count command generated,
+lists every window never drawn by number and position, with the seeds tried.
 
 CI
 --
@@ -430,9 +482,10 @@ CI
 ``.ci/run`` from a fresh clone at f470947 with an empty ``HOME`` passed its six steps in 16 min 2 s,
 with DRC draws running beside it.
 
-Not run
--------
+Not met and not run
+-------------------
 
-The release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone); DRC draws beyond the
-eight counted here; the global route without overflow; the mutants check at seeds other than the
-default.
+Two targets stay open in ``signoff/pending``. The global route ends with 8 tracks of overflow (best
+trial 3, with a setup miss), and 221 of the 722 DRC windows have not been drawn in 23 draws. Not
+run: DRC draws at seeds other than those counted here, the drop, DRC and full sign-off of the grid
+and scan-order trials, and the mutants check at seeds other than the default.
