@@ -5,9 +5,10 @@ Iwan-WPD is a hard block of the GPU, which holds four of them. Each one sits bet
 eight shader cores and blend, with its registers on the AXI4-Lite bus at half the core clock, and it
 carries a thermal sensor with a supply of its own. This guide gives what you need to place, connect,
 feed and time the block in the chip. The ports and registers are specified in Iwan-WPD interface,
-and the design in Iwan-WPD specification. Every figure here comes from the release layout (built at f6b54e2,
-and identically at 16dacbc for release 1.1 and at f60ca55 for release 1.2), built from the frozen RTL with the changes after the freeze (Iwan-WPD specification, Changes after
-the freeze), or names the run that made it.
+and the design in Iwan-WPD specification. Every figure here comes from the release run of release
+1.3 (1245c8d), which built the layout of 8872a2f again from the frozen RTL with the changes after
+the freeze (Iwan-WPD specification, Changes after the freeze), or names the run and layout that
+made it.
 
 Views
 -----
@@ -27,7 +28,7 @@ after the layout, and from a clean checkout you can point it at a routed layout 
    * - GDS
      - ``iwan_wpd.gds``
      - The routed block with the SRAM macros merged, the same file that passed DRC and LVS in the
-       release run (f6b54e2). The sensor ``tsense`` is a cell reference whose layout comes with the
+       release run (1245c8d). The sensor ``tsense`` is a cell reference whose layout comes with the
        sensor's own views.
    * - LEF
      - ``iwan_wpd.lef``
@@ -77,7 +78,7 @@ instead: each budget stands against the clock at its port, as the budget plus th
 input and the budget less the mean arrival for an output. The mean arrival differs by corner, so each
 mode has one file for each corner.
 
-.. list-table:: Mean clock arrival at the registers of the release layout (f6b54e2), ``make views``
+.. list-table:: Mean clock arrival at the registers in the release run (1245c8d), ``make views``
    :header-rows: 1
    :widths: 20 40 40
 
@@ -85,27 +86,27 @@ mode has one file for each corner.
      - ``clk``
      - ``aclk``
    * - SS
-     - 413.99 ps
-     - 403.25 ps
+     - 441.47 ps
+     - 438.11 ps
    * - TT
-     - 292.58 ps
-     - 280.83 ps
+     - 312.46 ps
+     - 304.19 ps
    * - FF
-     - 224.86 ps
-     - 209.42 ps
+     - 239.80 ps
+     - 226.39 ps
 
 The clock tree report on the same layout reads these arrivals within 0.2 ps. The sign-off's helper
-found up to 2.5 ps less in the release run (f6b54e2), 411.50 ps for ``clk`` and 401.19 ps for
-``aclk`` at SS, so a port path reads up to 2.5 ps more or less slack under the hand-off
-constraints than in sign-off. The worst port path of the release run, setup from ``rst_n`` with
-+14.8 ps at SS, stays positive either way.
+found up to 3.4 ps less in the release run (1245c8d), 438.12 ps for ``clk`` and 436.25 ps for
+``aclk`` at SS, so a port path reads up to 3.4 ps more or less slack under the hand-off
+constraints than in sign-off. The worst port path of the release run, setup from
+``core4_ret_valid`` with +23.3 ps at SS, stays positive either way.
 
 The hand-off constraints declare ``aclk`` at its port as a 1,904 ps clock that rises with ``clk``,
 because the divider lies outside the block and a generated clock at the port has no path from its
-master, which the open timer reports. On the final layout of the previous pass (2e11e14) at SS both
+master, which the open timer reports. On the final layout before release 1.0 (2e11e14) at SS both
 declarations gave the same slack on all 523 setup and hold checks of ``aclk`` register inputs and on
-all 202 checks of registers that a path between the two clocks reaches. This comparison was not
-repeated on the release layout.
+all 202 checks of registers that a path between the two clocks reaches. This comparison was
+repeated neither on the layout of releases 1.0 to 1.2 (f6b54e2) nor on the release 1.3 layout.
 
 ``make views-check`` times each view alone in the open timer and the flat routed layout (its DEF and
 the corner's SPEF, with the constraints the view was written from) under the same conditions: an
@@ -119,19 +120,19 @@ would leave the always-on groups unclocked.
 
 The view is the layout tool's timing of the block, while sign-off times the flat block in the open
 timer. The two timers differ by a few picoseconds. On the largest difference found on the final
-layout of the previous pass (2e11e14), hold at ``core1_dsp_ready`` at SS, the view equals the layout
+layout before release 1.0 (2e11e14), hold at ``core1_dsp_ready`` at SS, the view equals the layout
 tool's own flat timing, and the gap lies in two AND-OR gates whose delay depends on the state of
-their other inputs. On the release layout the largest difference is again a hold check at a dispatch
-ready input (``core3_dsp_ready`` at SS), which was not traced. The flow already allows for such
-a gap: its setup repair aims 20 ps above zero and the hold repair on the routed layout 8 ps, the
-latter because sign-off has read hold a few picoseconds worse than the layout tool. A view may
+their other inputs. In the release run (1245c8d) the largest difference is a hold check at a return
+link's valid input (``core4_ret_valid`` at SS), which was not traced. The flow already allows for
+such a gap: its setup repair aims 20 ps above zero and the hold repair on the routed layout 8 ps,
+the latter because sign-off has read hold a few picoseconds worse than the layout tool. A view may
 therefore read better than flat timing by at most those margins, 20 ps on setup checks and late
 arrivals and 8 ps on hold checks and early arrivals, or the top's own repair would no longer cover
-it. A view that reads worse costs the chip margin but causes no failure. It may read worse by
-up to the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a view of the
-wrong corner, which read 17 to 83 ps off on the check's test case.
+it. A view that reads worse costs the chip margin but causes no failure. It may read worse by up to
+the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a view of the wrong
+corner, which read 17 to 83 ps off on the check's test case.
 
-.. list-table:: Timing views against flat timing of the release layout (f6b54e2), ``make views-check``
+.. list-table:: Timing views against flat timing in the release run (1245c8d), ``make views-check``
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -140,17 +141,17 @@ wrong corner, which read 17 to 83 ps off on the check's test case.
      - better on hold and early arrival (limit 8 ps)
      - worse (limit 30 ps)
    * - SS
-     - 4.40 ps, ``axi_awvalid`` to ``axi_wready``
-     - 3.96 ps, ``axi_wvalid`` to ``axi_wready``
-     - 15.01 ps, hold at ``core3_dsp_ready``
+     - 5.23 ps, ``axi_awvalid`` to ``axi_awready``
+     - 4.51 ps, ``axi_wvalid`` to ``axi_awready``
+     - 17.88 ps, hold at ``core4_ret_valid``
    * - TT
-     - 2.58 ps, ``axi_awvalid`` to ``axi_wready``
-     - 2.76 ps, ``axi_wvalid`` to ``axi_wready``
-     - 10.61 ps, hold at ``core7_dsp_ready``
+     - 3.31 ps, ``axi_awvalid`` to ``axi_awready``
+     - 2.88 ps, ``axi_wvalid`` to ``axi_awready``
+     - 12.04 ps, hold at ``core6_ret_valid``
    * - FF
-     - 1.71 ps, ``axi_awvalid`` to ``axi_wready``
-     - 2.12 ps, ``axi_wvalid`` to ``axi_wready``
-     - 6.51 ps, hold at ``core3_dsp_ready``
+     - 2.17 ps, ``axi_awvalid`` to ``axi_awready``
+     - 2.26 ps, ``axi_wvalid`` to ``axi_awready``
+     - 10.35 ps, hold at ``core6_ret_valid``
 
 Every view holds the same input-to-output arcs as the flat block, from ``axi_awvalid`` and
 ``axi_wvalid`` to ``axi_awready`` and ``axi_wready`` (see Pins). Test mode opens no other, because
@@ -160,7 +161,7 @@ mode from the netlist and the shift-mode constraints.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Results of ``make views-check`` on the release layout (f6b54e2)
+.. list-table:: Results of ``make views-check`` in the release run (1245c8d)
    :header-rows: 1
    :widths: 16 48 36
 
@@ -186,11 +187,11 @@ Checks of the views
    * - ``views-parasitics``
      - Each corner's SPEF reads without a warning and annotates every net of the netlist that has a
        load.
-     - 121,194 of 121,276 nets; the other 82 have a driver and no load, so no wire
+     - 110,519 of 110,580 nets; the other 61 have a driver and no load, so no wire
    * - ``views-gds``
      - The GDS has the same SHA-256 as the layout's, and the sign-off run that read that file after
        it was written passed DRC and LVS.
-     - pass, SHA-256 d08bbf2251f5d419...
+     - pass, SHA-256 f5c631faeb987e5d...
 
 Pins
 ----
@@ -246,8 +247,8 @@ Clocks
        ``shift`` it runs at 5 ns, in phase with ``clk``.
    * - ``sens_clk``
      - 20 ns
-     - 50 MHz at any phase, asynchronous to the others. It drives only the sensor, through one
-       buffer.
+     - 50 MHz at any phase, asynchronous to the others. It drives only the sensor, through four
+       buffers in a line in the layout of the release run (1245c8d).
 
 The CSR paths between ``clk`` and ``aclk`` are ordinary timed paths with no synchronizer. The
 constraints declare ``aclk`` as a clock generated from ``clk`` at its port, so the block was timed
@@ -266,12 +267,11 @@ with the two clocks exactly in phase at its pins, and you must deliver them that
    * - offset
      - At most 10 ps either way. An offset adds to the skew of every path between the two
        domains. With ``aclk`` 10 ps late and 10 ps early at its pin in mode ``func``, the worst
-       slack between the two clocks was +327.9 ps for setup at SS and +23.5 ps for hold at FF
-       (from ``aclk`` to ``clk``, with ``aclk`` early), and the worst of all paths stayed at
-       +9.4 ps for setup at SS and +9.9 ps for hold at FF. These figures come from the project's
-       aclk offset check (``make aclk-offset``) at a716a13, on the layout of ff832df whose final
-       DEF has an MD5 sum starting 61309cc6 (run record aclk offset at the pins). A larger offset
-       has not been timed.
+       slack between the two clocks was +408.0 ps for setup at SS (from ``clk`` to ``aclk``, with
+       ``aclk`` early) and +17.4 ps for hold at FF (from ``aclk`` to ``clk``, with ``aclk``
+       early), and the worst of all paths stayed at +18.6 ps for setup at SS and +12.5 ps for
+       hold at FF. These figures come from the project's aclk offset check (``make aclk-offset``)
+       in the release run (1245c8d). A larger offset has not been timed.
    * - insertion delay
      - Nothing to do. The block builds its ``aclk`` tree to the insertion delay of its ``clk``
        tree (Measured figures).
@@ -419,7 +419,7 @@ interface, Thermal sensor.
      - what the chip needs
    * - position
      - Lower left corner at (111.252, 130.800) um, centre at (117.252, 135.800) um, orientation N,
-       in the release layout (f6b54e2).
+       in the layout of the release run (1245c8d).
    * - supply
      - ``VDDTS`` at core voltage, fed by one bump of its own (Bump map) and a stack of straps from
        M9 down to M6 that drops vias onto the sensor's M5 stripes. The core straps on M5 to M9 are
@@ -428,19 +428,21 @@ interface, Thermal sensor.
    * - ground
      - ``VSS`` is shared with the core and joined in metal inside the block.
    * - drop
-     - At most 2% on ``VDDTS``, counted from its bump. The release run (f6b54e2) measured 0.090%
-       (0.627 mV), and the project's own drop script 0.086% (0.605 mV) on the release layout.
+     - At most 2% on ``VDDTS``, counted from its bump. The release run (1245c8d) measured 0.090%
+       (0.627 mV) in sign-off, and 0.086% (0.605 mV) with the project's own drop script.
    * - trims
      - ``TRIM[7:0]`` is driven from the register SENSOR_TRIM (reset value 0x80). A write while
        CTRL.THROTTLE_EN is 1 is ignored, so the trims are static while a captured code is used.
        Write the trim before you enable throttling.
    * - keep-out
      - A 4 um placement halo and a routing blockage for signals on M1 to M5 over the footprint,
-       which leaves the M4 pin strip on its west edge open. On the release layout (f6b54e2) the
+       which leaves the M4 pin strip on its west edge open. In the release run (1245c8d) the
        project's own checks found no standard cell within 4 um of the sensor, and no signal wiring
-       on M1 to M5 over it other than a 24 by 32 nm M4 patch of the sensor's own ``TRIM[2]`` net
-       inside that pin strip. The chip routes nothing over the block, so nothing more is needed
-       from you.
+       on M1 to M5 over it beyond the sensor's pins and that pin strip. On the layout of releases
+       1.0 to 1.2 (f6b54e2) the only such wiring in the strip was a 24 by 32 nm M4 patch of the
+       sensor's own ``TRIM[2]`` net. The wiring inside the strip was not listed again on the
+       release 1.3 layout. The chip routes nothing over the block, so nothing more is needed from
+       you.
 
 Bump map
 --------
@@ -461,11 +463,11 @@ The 25 um pitch over the macro rows is the block's request, because two 3.0 mW m
 be analysed again, since a 50 um lattice there was estimated at 3.0 to 3.2% of drop (Iwan-WPD
 design review, DR5).
 
-The tables below give the bumps of the release layout (f6b54e2) in the block's coordinates, with
-the die's lower left corner at the origin and a die of 370.95 x 185.49 um. The power grid step
-(``flow/bumps.tcl``) lays the bumps out by the rules above and writes the M9 feed points under each
-pad into ``signoff/iwan_wpd.sources.toml``, which the sign-off drop analysis uses as its sources.
-The tables are written from that file by ``scripts/bump_table.py``, and
+The tables below give the bumps of the layout of the release run (1245c8d) in the block's
+coordinates, with the die's lower left corner at the origin and a die of 370.95 x 185.49 um. The
+power grid step (``flow/bumps.tcl``) lays the bumps out by the rules above and writes the M9 feed
+points under each pad into ``signoff/iwan_wpd.sources.toml``, which the sign-off drop analysis uses
+as its sources. The tables are written from that file by ``scripts/bump_table.py``, and
 ``python3 scripts/bump_table.py --write doc/integration.rst`` writes them again after a new layout.
 Each x is the centre of the feed points under one pad, so a 16 um pad placed there lands on the
 same straps as in the drop analysis.
@@ -554,32 +556,35 @@ Measured figures
      - run
    * - die
      - 370.95 x 185.49 um
-     - release layout (f6b54e2)
+     - release run (1245c8d)
    * - worst setup slack
-     - +14.8 ps (``func``, SS), +3,304.3 ps (``shift``, SS)
-     - release run (f6b54e2)
+     - +23.3 ps (``func``, SS), +3,260.8 ps (``shift``, SS)
+     - release run (1245c8d)
    * - worst hold slack
-     - +7.5 ps (``func`` and ``shift``, FF)
-     - release run (f6b54e2)
+     - +12.2 ps (``func`` and ``shift``, FF)
+     - release run (1245c8d)
    * - port-register skew from the mean clock arrival
-     - 19.7 ps for ``clk`` (limit 47.6 ps) and 3.0 ps for ``aclk`` (limit 95.2 ps), the worst in
+     - 32.8 ps for ``clk`` (limit 47.6 ps) and 3.9 ps for ``aclk`` (limit 95.2 ps), the worst in
        mode ``func`` at SS, TT and FF
-     - release run (f6b54e2)
+     - release run (1245c8d)
    * - worst register clock-pin slew
-     - 35.6 ps at TT (limit 60 ps)
-     - release run (f6b54e2)
+     - 42.4 ps at TT (limit 60 ps)
+     - release run (1245c8d)
+   * - worst clock-path slew at any tree pin, macro clock pins included
+     - 63.5 ps at SS, 55.1 ps at TT and 51.2 ps at FF, in both modes (limit 67 ps)
+     - clock tree report, release run (1245c8d)
    * - power over the workload's busy window
-     - 283.5 mW, of which 60.3 mW in standard cells and 223.2 mW in the macros (an estimate)
-     - release 1.1 (16dacbc) and 1.2 (f60ca55) runs, bench ``test=workload``
+     - 276.1 mW, of which 52.8 mW in standard cells and 223.3 mW in the macros (an estimate)
+     - release run (1245c8d), bench ``test=workload``
    * - standard-cell power when idle
-     - 3.57 mW, 5.9% of full load (5.9% also in the workload's own idle window)
-     - idle power runs of releases 1.1 (16dacbc) and 1.2 (f60ca55)
+     - 3.26 mW, 6.2% of full load (6.2% also in the workload's own idle window)
+     - idle power runs of the release run (1245c8d)
    * - static drop on ``VDD`` and ``VSS``
-     - 1.61% and 1.76%, with the power of the workload's busy window above
-     - release 1.2 run (f60ca55)
+     - 1.60% and 1.61%, with the power of the workload's busy window above
+     - release run (1245c8d)
    * - static drop on ``VDDTS``
      - 0.090% (sign-off), 0.086% (project's own script)
-     - release run and release layout (f6b54e2)
+     - release run (1245c8d)
 
 .. list-table:: Clock insertion delays
    :header-rows: 1
@@ -589,23 +594,23 @@ Measured figures
      - mean insertion delay at the registers (earliest to latest)
      - run
    * - ``clk`` at SS
-     - 413.9 ps (393.5 to 455.8 ps)
-     - clock tree report, release layout (f6b54e2)
+     - 441.6 ps (420.2 to 476.8 ps)
+     - clock tree report, release run (1245c8d)
    * - ``clk`` at TT
-     - 292.4 ps (276.7 to 327.7 ps)
-     - clock tree report, release layout (f6b54e2)
+     - 312.4 ps (295.1 to 338.0 ps)
+     - clock tree report, release run (1245c8d)
    * - ``clk`` at FF
-     - 224.8 ps (211.2 to 257.0 ps)
-     - clock tree report, release layout (f6b54e2)
+     - 239.7 ps (225.0 to 260.0 ps)
+     - clock tree report, release run (1245c8d)
    * - ``aclk`` at SS
-     - 403.3 ps (399.7 to 405.3 ps), 10.6 ps ahead of ``clk``
-     - clock tree report, release layout (f6b54e2)
+     - 438.1 ps (434.1 to 440.2 ps), 3.5 ps ahead of ``clk``
+     - clock tree report, release run (1245c8d)
    * - ``aclk`` at TT
-     - 280.8 ps (277.2 to 283.1 ps), 11.7 ps ahead of ``clk``
-     - clock tree report, release layout (f6b54e2)
+     - 304.2 ps (301.2 to 307.1 ps), 8.2 ps ahead of ``clk``
+     - clock tree report, release run (1245c8d)
    * - ``aclk`` at FF
-     - 209.4 ps (205.7 to 212.1 ps), 15.4 ps ahead of ``clk``
-     - clock tree report, release layout (f6b54e2)
+     - 226.3 ps (223.2 to 229.6 ps), 13.4 ps ahead of ``clk``
+     - clock tree report, release run (1245c8d)
 
 Estimates
 ---------
@@ -620,7 +625,7 @@ These figures rest on views that are not characterized, so they are estimates.
      - rests on
    * - timing through the SRAM macros, and the margin of the retire latency
      - The macros' typical-only Liberty views, derated by 10% at sign-off.
-   * - macro power, 223.2 mW over the busy window
+   * - macro power, 223.3 mW over the busy window
      - The same typical-only views.
    * - drop on every rail
      - The standard cells' power from the workload, with the macros at the power given for the
@@ -634,6 +639,7 @@ These figures rest on views that are not characterized, so they are estimates.
        than from a characterized circuit.
 
 The four sign-off checks that share the timing audit (sdc, constrained, exceptions and clocks) ran
-to the end and passed in the release run (f6b54e2), with the port-register skew and clock-pin slew
-given under Measured figures. The clocks check judges the registers' clock pins only. The macros'
-clock pins are covered by the clock tree report, which judges no limit.
+to the end and passed in the release run (1245c8d), with the port-register skew and clock-pin slew
+given under Measured figures. The clocks check judges the registers' clock pins only. The clock tree
+report reads every pin of every tree, the macros' and the sensor's clock pins included, and fails
+where one is over the clock-path transition limit of 67 ps.
