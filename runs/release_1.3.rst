@@ -479,8 +479,8 @@ lists every window never drawn by number and position, with the seeds tried.
 CI
 --
 
-``.ci/run`` from a fresh clone at f470947 with an empty ``HOME`` passed its six steps in 16 min 2 s,
-with DRC draws running beside it.
+``.ci/run`` from a fresh clone at a24f63b, after the release records, with an empty ``HOME``, passed
+its six steps in 13 min 31 s (149 tests, function, flow, early, floorplan and equivalence).
 
 Not met and not run
 -------------------

@@ -476,3 +476,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 68,808 (die); 15,011 (cells)
      - Release 1.3 recovery pass
+   * - CI from a fresh clone after the release records
+     - a24f63b
+     - ``.ci/run`` with an empty ``HOME``, 13 min 31 s wall, 6 of 6 steps pass
+     - flow: met
+     - 0
+     - met
+     - not judged
+     - 0
+     - not recorded
+     - Release 1.3 recovery pass
