@@ -233,7 +233,7 @@ final report read -1.6 ps of setup at SS, from the port ``core7_dsp_ready`` into
 taken for release 1.3. Its drop, DRC and the rest of the sign-off were not run.
 
 Release 1.3 layout: scan links by clock net
-------------------------------------------
+-------------------------------------------
 
 Of the release 1.3 layout's 13,364 hold buffers, 6,010 sit on scan paths, where a scan link joins
 registers on different clock gates and so carries the skew between their trees. The scan stitching
