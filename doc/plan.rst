@@ -472,8 +472,8 @@ review, DR4). In mode ``shift`` the case analysis holds every clock gate's test 
 sign-off command times the registers behind a clock gate whose enables are held at 1, as its own
 help on closing states, so the shift paths are not left untimed (Iwan-WPD design review, DR13). The
 early sign-off run on the placed design passed its constrained check in both modes with no
-unclocked register. The setup and hold figures of the shift mode come from the whole sign-off run,
-which has not been made yet.
+unclocked register. In the release 1.3 release run (1245c8d) the shift mode met setup by
++3,260.8 ps at SS and hold by +12.2 ps at FF.
 
 Scan
 ----
