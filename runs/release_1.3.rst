@@ -54,7 +54,7 @@ release run built again, and ``record`` the earlier whole sign-off run with ``--
      - 0
    * - DRC windows checked
      - about 301 of 722 over five draws
-     - 501 of 722 over 23 draws, no marker beyond the stock rules (``release``, ``record`` and seeds 2 to 7, 9 to 21 and 28 to 30); the 221 never drawn listed by position in ``runs/drc_windows/coverage.txt``
+     - 539 of 722 over 29 draws, no marker beyond the stock rules (``release``, ``record`` and seeds 2 to 7 and 9 to 30); the 183 never drawn listed by position in ``runs/drc_windows/coverage.txt``
      - all 722
    * - setup at SS, hold at SS/TT/FF, both modes
      - +14.8 ps, +7.5 ps
@@ -461,19 +461,25 @@ again and found the same 198,103 stock markers:
       19  pass          0         195677      145    7      472
       20  pass          0         201637      145    4      476
       21  pass          0         200198      145    5      481
-      28  pass          0         202001      145    2      483
-      29  pass          0         197249      145    5      488
-      30  pass          0         200199      145    6      494
-    default  pass          0         198103      145    7      501
-    501 of 722 windows checked at least once (38 x 19 windows of 9.762 x 9.763 um)
+      22  pass          0         198599      145    9      490
+      23  pass          0         201325      145    5      495
+      24  pass          0         200573      145    9      504
+      25  pass          0         201659      145   10      514
+      26  pass          0         197420      145    4      518
+      27  pass          0         199488      145    7      525
+      28  pass          0         202001      145    2      527
+      29  pass          0         197249      145    4      531
+      30  pass          0         200199      145    3      534
+    default  pass          0         198103      145    5      539
+    539 of 722 windows checked at least once (38 x 19 windows of 9.762 x 9.763 um)
 
 Every draw passed with no marker beyond the 13 rules that stock blocks break. Seed 8 was stopped
-unfinished in an earlier session and is not counted. After 23 draws, 501 of the 722 windows
-have been checked at least once, and 221 have never been drawn. Of these, 178 lie in the four
+unfinished in an earlier session and is not counted. After 29 draws, 539 of the 722 windows
+have been checked at least once, and 183 have never been drawn. Of these, 148 lie in the four
 window rows at each of the die's south and north edges (y below 39 um or above 146 um), over the
-macro rows, which carry little signal wiring besides the retire bus on M6, and 43 lie in the centre
+macro rows, which carry little signal wiring besides the retire bus on M6, and 35 lie in the centre
 band. Each draw takes only about one window of each macro window row, and the last ten draws added
-2 to 11 new windows each. ``runs/drc_windows/coverage.txt``, which the count command generated,
+2 to 10 new windows each. ``runs/drc_windows/coverage.txt``, which the count command generated,
 lists every window never drawn by number and position, with the seeds tried.
 
 CI
@@ -486,6 +492,6 @@ Not met and not run
 -------------------
 
 Two targets stay open in ``signoff/pending``. The global route ends with 8 tracks of overflow (best
-trial 3, with a setup miss), and 221 of the 722 DRC windows have not been drawn in 23 draws. Not
+trial 3, with a setup miss), and 183 of the 722 DRC windows have not been drawn in 29 draws. Not
 run: DRC draws at seeds other than those counted here, the drop, DRC and full sign-off of the grid
 and scan-order trials, and the mutants check at seeds other than the default.

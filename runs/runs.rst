@@ -428,12 +428,12 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - Release 1.3 recovery pass
    * - DRC draws on the release 1.3 layout
      - 8872a2f
-     - ``signoff run --only drc --seed N`` for seeds 2 to 7, 9 to 21 and 28 to 30, each pass
+     - ``signoff run --only drc --seed N`` for seeds 2 to 7 and 9 to 30, each pass
      - not judged
      - not judged
      - not judged
      - not judged
-     - 0 (501 of 722 windows with the default draw)
+     - 0 (539 of 722 windows with the default draw)
      - not recorded
      - Release 1.3 recovery pass
    * - grid trials against the grt overflow (M5 straps apart, followpin stacks on every other or every third strap)
