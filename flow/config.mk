@@ -48,6 +48,13 @@ export POST_PDN_TCL = $(FLOW_ROOT)/pdn_post.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/place_post.tcl
+
+# Spare clusters: a staggered grid over the centre band, one more at each control unit without a cluster nearby, and more
+# wherever a register is further than the reach from a cluster of its clock
+export SPARE_GRID_COLUMNS = 8
+export SPARE_GRID_ROWS = 5
+export SPARE_UNIT_SPACING = 15
+export SPARE_REACH = 25
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 20
 

@@ -53,6 +53,7 @@ proc ::scan_stitch {flops index} {
     set block [ord::get_db_block]
     set previous [[$block findBTerm scan_in\[$index\]] getNet]
     foreach flop $flops {
+        set ::scan_chain_of([$flop getName]) $index
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
         if {$previous eq "NULL"} {

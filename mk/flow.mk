@@ -26,8 +26,8 @@ STAGE_DEF      = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$
 STAMPS        := $(FLOW_RESULTS)/stamps
 INPUTS_floorplan = $(NETLIST) flow/config.mk constraints/flow.sdc $(SENSOR_VIEWS) flow/geometry.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_post.tcl flow/bumps.tcl \
-                   flow/sensor_keepout.tcl flow/pdn_vias.tcl
-INPUTS_place     = flow/place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/port_check.tcl
+                   flow/sensor_keepout.tcl flow/pdn_vias.tcl flow/pdn_stacks.tcl
+INPUTS_place     = flow/place_post.tcl flow/spares.tcl flow/spare_map.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/port_check.tcl
 INPUTS_cts       = flow/cts_pre.tcl flow/cts_post.tcl flow/timing_summary.tcl
 INPUTS_grt       = flow/grt_pre.tcl
 INPUTS_eco       = tools/eco.tcl flow/vt_recovery.tcl flow/timing_summary.tcl flow/config.mk $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -110,6 +110,17 @@ IR_POWER ?=
 ir_estimate: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir_estimate.tcl) RUN_LOG_NAME_STEM=6_ir_estimate \
 	  IR_DB=6_final.odb IR_SDC=6_final.sdc IR_POWER=$(IR_POWER)
+
+# Free routing tracks of the global route around each spare cluster, against the tracks asked for in each direction
+SPARE_ASK  ?= 36
+SPARE_WORK := $(BUILD)/checks/spares
+
+.PHONY: spare-room
+spare-room: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/3_3_spares.csv
+	mkdir -p $(SPARE_WORK)
+	SPARE_DB=$(FLOW_RESULTS)/5_1_grt.odb SPARE_MAP=$(FLOW_RESULTS)/3_3_spares.csv SPARE_ROOM_CSV=$(SPARE_WORK)/room.csv \
+	  $(call LAYOUT_SCRIPT,flow/spare_room.tcl)
+	$(PYTHON) scripts/spare_room.py $(SPARE_WORK)/room.csv --ask $(SPARE_ASK) --summary $(SPARE_WORK)/room.rst
 
 # Worst paths by unit and congestion of the placed design
 place_report:
