@@ -162,7 +162,24 @@ def microns(layout, box):
     return db.DBox(box.left * layout.dbu, box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu)
 
 
-def layout_picture(layout, regions, path, width):
+def spare_clusters(layout, map_file):
+    """One box around each spare cluster of the map, widened so that it shows at the picture's scale."""
+    boxes = {}
+    with open(map_file) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            x, y = float(row["x_um"]), float(row["y_um"])
+            box = db.DBox(x, y, x + 1.0, y + 0.27)
+            boxes[row["cluster"]] = boxes[row["cluster"]] + box if row["cluster"] in boxes else box
+    if not boxes:
+        sys.exit(f"ERROR no spare cells in {map_file}")
+    region = db.Region()
+    for box in boxes.values():
+        region.insert(box.enlarged(1.5, 1.5).to_itype(layout.dbu))
+    progress(f"{len(boxes)} spare clusters from {map_file}")
+    return region, len(boxes)
+
+
+def layout_picture(layout, regions, path, width, spares=None):
     cells, macros, sensor, blockages = regions
     top = layout.top_cell()
     die = top.bbox()
@@ -185,6 +202,8 @@ def layout_picture(layout, regions, path, width):
     picture.add(macros, BACKGROUND, "#c0c0c0", 1, label="macros")
     picture.add(keepout, "#ffd000", "#ffd000", 5, label="sensor keep-out")
     picture.add(sensor, "#ff3b1f", label="sensor")
+    if spares:
+        picture.add(spares[0], "#ff40ff", label=f"spare clusters ({spares[1]})")
     picture.save(path, microns(layout, die), width)
 
 
@@ -320,11 +339,14 @@ def main():
     parser.add_argument("--congestion-only", metavar="NAME",
                         help="draw only the congestion map, as NAME in --out, for a DEF without detailed wiring")
     parser.add_argument("--overflow", metavar="REPORT", help="congestion report of the flow's global route to mark")
+    parser.add_argument("--spares", metavar="MAP", help="spare-cell map whose clusters the layout picture marks")
     arguments = parser.parse_args()
 
     inputs = [arguments.def_file] + [os.path.join(arguments.work, name) for name in ("clock_nets.txt", "congestion.csv")]
     if arguments.overflow:
         inputs.append(arguments.overflow)
+    if arguments.spares:
+        inputs.append(arguments.spares)
     for path in inputs:
         if not os.path.isfile(path):
             sys.exit(f"ERROR missing file {path}")
@@ -336,7 +358,8 @@ def main():
         congestion_picture(layout, regions, inputs[2], os.path.join(arguments.out, arguments.congestion_only),
                            arguments.width, overflow)
         return
-    layout_picture(layout, regions, os.path.join(arguments.out, "layout.png"), arguments.width)
+    spares = spare_clusters(layout, arguments.spares) if arguments.spares else None
+    layout_picture(layout, regions, os.path.join(arguments.out, "layout.png"), arguments.width, spares)
     clock_picture(layout, regions, inputs[1], os.path.join(arguments.out, "clock_tree.png"), arguments.width)
     congestion_picture(layout, regions, inputs[2], os.path.join(arguments.out, "congestion.png"), arguments.width,
                        overflow)

@@ -4,7 +4,7 @@ CI_STEPS     := ci-tests ci-function ci-flow ci-early ci-floorplan ci-equivalenc
 PLACED_DEF    = $(FLOW_RESULTS)/3_place.def
 SIGNOFF_OUT  := $(BUILD)/signoff
 
-.PHONY: ci $(CI_STEPS) signoff signoff-own idle-power
+.PHONY: ci $(CI_STEPS) signoff signoff-own idle-power spare-check
 
 # Run every step, count them, and fail if any failed
 ci:
@@ -72,4 +72,13 @@ signoff-own: idle-power
 	$(MAKE) --no-print-directory sensor-views-check
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory aclk-offset
+	$(MAKE) --no-print-directory spare-check
 	$(MAKE) --no-print-directory views-check
+
+# Spare cells of the routed block against the map that the flow wrote at insertion
+CELL_LEFS    = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+# The reach is the flow's own: the largest distance in um from a register to a cluster with a flop of its clock
+SPARE_REACH ?= $(shell sed -n 's/^export SPARE_REACH = //p' flow/config.mk)
+
+spare-check:
+	$(PYTHON) scripts/check_spares.py --map $(VIEWS_DIR)/iwan_wpd_spares.csv --def $(ROUTED_DEF) $(addprefix --lef ,$(CELL_LEFS)) --reach $(SPARE_REACH)

@@ -30,6 +30,7 @@ VIEWS_SESSION  = (set -o pipefail; VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIE
 # Build every view into one folder, with the hashes of the files handed over
 views: $(addprefix views-,$(VIEWS_CORNERS))
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/iwan_wpd.gds
+	cp $(VIEWS_RESULTS)/3_3_spares.csv $(VIEWS_DIR)/iwan_wpd_spares.csv
 	cd $(VIEWS_DIR) && sha256sum iwan_wpd* > SHA256SUMS
 	ls -l $(VIEWS_DIR)
 

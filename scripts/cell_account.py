@@ -20,9 +20,10 @@ ADDED_KINDS = (
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|split|remap|clone)\d+$")),
     ("slew and load repair", re.compile(r"^(load_slew|max_cap|wire|fanout)\d+$")),
+    ("spare cells", re.compile(r"^spare_")),
 )
 KIND_ORDER = ("synthesized", "tap cells", "port buffers", "clock tree", "hold buffers", "setup repair",
-              "slew and load repair", "other")
+              "slew and load repair", "spare cells", "other")
 
 LEF_DEFAULT = "/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_{R,L,SL}_1x_*.lef"
 

@@ -169,8 +169,32 @@ def count(arguments):
             column, row = window % columns, window // columns
             progress(f"  {window}: ({column * pitch_x:.3f}, {row * pitch_y:.3f}) ({(column + 1) * pitch_x:.3f}, "
                      f"{(row + 1) * pitch_y:.3f})")
+    if arguments.spares:
+        spare_windows(arguments.spares, covered, columns, rows, pitch_x, pitch_y)
     print(f"RESULT {len(covered)} of {total}")
     return 0
+
+
+def spare_windows(map_file, covered, columns, rows, pitch_x, pitch_y):
+    """Report the windows that hold spare cells, by the cell origins of the spare-cell map."""
+    clusters = {}
+    with open(map_file) as handle:
+        for entry in csv.DictReader(line for line in handle if not line.startswith("#")):
+            column = min(int(float(entry["x_um"]) / pitch_x), columns - 1)
+            row = min(int(float(entry["y_um"]) / pitch_y), rows - 1)
+            clusters.setdefault(entry["cluster"], set()).add(row * columns + column)
+    if not clusters:
+        raise CoverageError(f"{map_file}: no spare cells")
+    windows = sorted(set().union(*clusters.values()))
+    missing = [window for window in windows if window not in covered]
+    progress(f"{len(windows) - len(missing)} of the {len(windows)} windows that hold spare cells of "
+             f"{len(clusters)} clusters checked at least once")
+    for window in missing:
+        names = sorted(name for name, held in clusters.items() if window in held)
+        column, row = window % columns, window // columns
+        progress(f"  spare window {window} never drawn: ({column * pitch_x:.3f}, {row * pitch_y:.3f}) "
+                 f"({(column + 1) * pitch_x:.3f}, {(row + 1) * pitch_y:.3f}), clusters {' '.join(names)}")
+    print(f"SPARES {len(windows) - len(missing)} of {len(windows)}")
 
 
 def main():
@@ -182,6 +206,7 @@ def main():
     one.add_argument("--out", required=True, help="CSV file to write")
     union = commands.add_parser("count", help="count the windows over several recorded runs")
     union.add_argument("draws", nargs="+", help="CSV files written by record")
+    union.add_argument("--spares", metavar="MAP", help="spare-cell map whose windows to report")
     arguments = parser.parse_args()
     try:
         return record(arguments) if arguments.command == "record" else count(arguments)

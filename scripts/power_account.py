@@ -81,6 +81,8 @@ def read_activity(path):
 
 
 def unit_of(name, depth):
+    if name.startswith("spare_"):
+        return "spares"
     parts = re.split(r"\.(?![^\[]*\])", name)
     if len(parts) < 2:
         return None

@@ -39,7 +39,7 @@ def test_cells_by_kind(tmp_path):
     rows = {kind: row["cells"] for kind, row in result["rows"].items()}
     assert result["synth_cells"] == 4 and result["removed"] == 1
     assert rows == {"synthesized": 3, "tap cells": 1, "port buffers": 1, "clock tree": 1, "hold buffers": 1,
-                    "setup repair": 1, "slew and load repair": 0, "other": 0}
+                    "setup repair": 1, "slew and load repair": 0, "spare cells": 0, "other": 0}
     assert result["changes"] == {"scan swap": 2, "Vt swapped": 1}
     assert result["stages"]["setup repair"] == {"place": 1}
     assert result["stages"]["hold buffers"] == {"final": 1}
