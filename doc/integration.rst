@@ -48,6 +48,11 @@ after the layout, and from a clean checkout you can point it at a routed layout 
      - ``iwan_wpd_func_ss.sdc`` to ``iwan_wpd_shift_ff.sdc``
      - Constraints of the routed block for each mode and corner, with nothing sourced (see Timing
        views).
+   * - spare-cell map
+     - ``iwan_wpd_spares.csv``
+     - Every spare cell with its master, placement origin, orientation, cluster, the clock and scan
+       chain of a spare flop and what each pin is tied to, written by ``flow/spare_map.tcl`` when the
+       flow inserts the spares (see Metal-only changes).
    * - hashes
      - ``SHA256SUMS``
      - SHA-256 of every file above.
@@ -56,6 +61,32 @@ after the layout, and from a clean checkout you can point it at a routed layout 
        ``views/tsense_model.sv``
      - Abstract, Liberty at three corners and simulation model of ``tsense``, in the repository.
        ``make sensor-views-check`` holds them to Iwan-WPD interface, Thermal sensor.
+
+Metal-only changes
+------------------
+
+The layout carries 70 clusters of spare cells for a functional change in metal and vias alone. Their
+count, mix and reach are derived in Iwan-WPD specification, Metal-only changes. A change uses them as
+follows:
+
+1. Synthesize the changed RTL and find the registers whose fan-in cones differ from the frozen netlist.
+   Register names match between the two.
+2. Pick the cells from the clusters nearest to those registers in ``iwan_wpd_spares.csv``. A new
+   register takes a spare flop of its own clock (column ``clock``), together with the NOR2 of its
+   cluster as the reset gate, ``D = NOR2(rst, next_n)``. The map names the cluster of each reset gate
+   (role ``reset``). A two-input multiplexer is an AO22 with one of the cluster's inverters on the
+   select.
+3. Take each used input off its tie cell (``tie:INSTANCE`` in the map) and put it on its new net, and
+   put each used output on its load. Leave the spare flop's ``CLK``, ``SE``, ``SI`` and ``QN`` as
+   they are: the flop is already on its clock tree and on scan chain ``chain``, so it needs no new
+   clock wiring and keeps the chain whole. Its ``D`` is the only flop pin to rewire.
+4. Reroute only the changed nets and check with the frozen base layers that no cell has moved and no
+   mask below the metal has changed. The unused spares stay tied.
+
+A change is easiest where the room for it is largest. Run record Release 1.4 lists, for each cluster,
+the free routing tracks around it at the end of global route, and the clusters with less than the
+plan asks for. The reach was derived for half of the control registers: a fix on a register with less
+than about 50 ps of setup slack at SS needs a cluster nearer than the 25 um reach or a cycle more.
 
 Timing views
 ------------

@@ -602,8 +602,9 @@ counts and the macro views. The outline is set again from the first synthesized 
      - about 22,000
      - link and return stages, write queues, warp buffers, 2,048 ready bits
    * - synthesized cells
-     - about 85,000
-     - about 105,000 placed with scan, the tree and hold buffers
+     - about 72,000
+     - four banks, the default of the sizing parameter; about 100,000 placed with scan, the tree and the
+       repair buffers
    * - standard-cell area at synthesis, with scan
      - about 14,000 um2
      - 22,000 ``SDFHx1`` at 0.3645 um2 (8,000 um2) and about 63,000 other cells at about 0.095 um2
@@ -619,6 +620,11 @@ counts and the macro views. The outline is set again from the first synthesized 
    * - core
      - 377.1 x 186.6 um
      - die less 2 um on each side
+
+The first estimate gave about 85,000 synthesized cells, before the bank count was set. Four banks, the
+default, give about 72,000: 71,619 at release 1.3, of which 465 are the fine clock gates that replaced
+the enable multiplexers of 6,976 register bits (Changes after the freeze). The area rows above keep the
+first estimate, from which the outline was derived before it was frozen.
 
 Macro rows and slices
 ~~~~~~~~~~~~~~~~~~~~~
@@ -743,6 +749,12 @@ run inside the row at 25 um pitch, because a 50 um lattice would feed the rows f
 and the drop would pass 3% (Iwan-WPD design review, DR5). The bump map, with its rules and the
 planned positions, is the block's request to chip integration and is given in Iwan-WPD integration
 notes, Bump map.
+
+The M5 straps of ``VDD`` and ``VSS`` stand half a pitch (2.7 um) apart, and each net joins its
+followpins to every other one of its M5 straps by a stack of vias. A stack lands on M3 and M4 and
+closes their tracks in the strap's column, and the global route overflowed in those columns near the
+centre band's edges. The followpins carry about 0.1 mV of the drop (run record Global route overflow),
+so half the stacks serve.
 
 ``VDDTS`` has one bump of its own above the sensor and a stack of straps from M9 down to M6, which
 drops vias onto the sensor's M5 ``VDDTS`` stripes. The core straps on M5 to M9 are cut around that
@@ -961,6 +973,199 @@ slew limit in the estimate. The worst clock pin is 63.5 ps at SS, 55.1 ps at TT 
 the clock pin of a position macro, and no pin of any tree is over the 67 ps limit at any corner. The
 worst register clock pin is 43.4 ps at TT.
 
+Spare flops
+~~~~~~~~~~~
+
+The 106 spare flops of Metal-only changes hang on the always-on trees: 85 on ``u_cg_always`` (``clk``)
+and 21 on ``u_cg_axi`` (``aclk``). The tree builder puts each in a leaf cluster with the registers
+around it. The figures below come from the clock tree report and from a timing session of the routed
+layout (``scripts/spare_clocks.tcl``, mode ``func``) on the flow at 1e5d49f, whose layout the release
+1.4 release run built again.
+
+.. list-table:: Cost of the spare flops in the clock trees
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - registers on ``u_cg_always`` and ``u_cg_axi``
+     - 189 and 65
+     - 274 and 86
+   * - clock tree cells (buffers and inverters)
+     - 1,248 (266.0 um2)
+     - 1,269 (279.4 um2)
+   * - ``u_cg_always`` tree at SS: insertion, skew, worst slew
+     - 433.4, 12.5, 46.1 ps
+     - 431.8, 27.3, 51.6 ps
+   * - spare flop arrival against its 20 nearest registers of the same clock, SS
+     - none
+     - -5.0 ps mean, -28.2 to +11.4 ps
+   * - the same at FF
+     - none
+     - -0.4 ps mean, -12.0 to +8.7 ps
+   * - worst slew at a spare flop's clock pin, SS
+     - none
+     - 49.8 ps
+   * - worst clock-path slew at any tree pin, SS
+     - 63.5 ps
+     - 65.9 ps, at a ``u_cg_dsp`` buffer
+
+The spread of a spare flop's arrival against its neighbours lies within the skew of the groups around
+it (up to 31 ps at SS within ``u_cg_ret`` and ``u_cg_sb``), because the neighbours sit behind other
+gates with their own trees. The clock power of the spare flops is given in run record Release 1.4.
+
+Metal-only changes
+------------------
+
+The layout carries spare cells, so that a functional fix after tape-out changes only metal and vias.
+The flow inserts them after global placement, before the scan chains are stitched and the clock tree
+is built. They are not in the RTL, where they would be lines that no test can reach and mutants that
+no test can kill. Their count and mix follow from the changes that a metal revision of this block is
+likely to need.
+
+.. list-table:: Likely changes and what they take
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - change
+     - clock
+     - cells
+   * - a CSR field of up to 16 bits, compared with the captured temperature code, with a read-back
+       bit
+     - ``aclk`` and ``clk``
+     - 16 ``aclk`` flops, each with a hold multiplexer and a reset gate; the ``clk`` copy that the core
+       keeps of every RW register, 16 flops with reset gates; a compare of the 10-bit code against the
+       field's low bits (about 10 XOR or XNOR and 20 two-input or AOI/OAI gates, with a NOR of the six
+       high bits); a result flop; 17 read-back terms into the CSR read multiplexer
+   * - a control fix in dispatch, a return link, a write queue or the retire control
+     - ``clk``
+     - one flop with its reset gate and up to about ten gates
+   * - an inversion or gating of one signal anywhere in the standard-cell band
+     - either
+     - one inverter, NAND2 or NOR2
+
+A register of the RTL is cleared by its synchronous reset through its next-state logic, so a spare flop
+needs a gate for it: ``D = NOR2(rst, next_n)``, with ``rst_core`` on ``clk`` and ``rst_axi`` on
+``aclk``. The library has no two-input multiplexer, so an AO22 with an inverter on the select serves
+as one. A new register holds its value through such a multiplexer on its own output. A spare clock
+gate is not needed: gating the new flops would move their clock pins behind a gate in metal, which
+delays them by the gate (about 30 ps at SS) against the registers around them.
+
+The spares come in three kinds of cluster. Every flop is an ``SDFHx1`` in RVT, the scan flop that the
+scan swap puts in for the design's registers, and every gate is the x1 size, the buffer ``BUFx2``.
+Each ``TIELOx1`` ties up to 12 inputs.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 16 46 12 14 12
+
+   * - cluster
+     - cells
+     - area
+     - placed
+     - count
+   * - CSR
+     - 4 ``aclk`` and 4 ``clk`` flops, 8 NOR2 reset gates, 8 AO22, 3 XNOR2, 1 XOR2, 2 AOI21, 2 OAI21,
+       AOI22, OAI22, 2 NAND2, 2 NOR2, 2 INV, BUF, 8 TIELO
+     - 7.0 um2
+     - around the CSR registers
+     - 4
+   * - core
+     - 1 ``clk`` flop, NOR2 reset gate, 2 NAND2, 2 NOR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2,
+       XNOR2, 2 INV, BUF, 3 TIELO
+     - 2.1 um2
+     - over the centre band and east of the macro rows
+     - 64
+   * - AXI
+     - a core cluster with one ``aclk`` flop and its NOR2 more, 4 TIELO
+     - 2.5 um2
+     - at ``aclk`` registers out of reach of the CSR clusters
+     - 5
+
+The four CSR clusters hold the CSR change (16 and 16 flops, 32 AO22 for the hold multiplexers and 16
+of the read-back terms, 16 XOR or XNOR and 24 other gates for the compare), and the result flop and
+the last read-back term come from a core cluster beside them. A core cluster holds a control fix of one
+flop and up to 13 gates. In the layout of release 1.4 the 73 clusters hold 1,522 cells and 175.3 um2,
+1.7% of the 10,334 um2 of standard cells at synthesis, and 106 flops.
+
+Reach
+~~~~~
+
+Every register of the band has a cluster with a flop of its own clock within 25 um, measured along the
+routing directions from the register to the mean of the cluster's cells. The distance follows from
+the slack that a new wire can take at SS. A control fix puts its new flop in the place of a register of
+its unit, so the paths that start there gain the wire from the cluster and the slower slew that it
+gives the next gate. The spare flop drives 6.8 kohm at SS, and local M2 and M3 give 0.169 fF and
+0.041 kohm per um, so a wire of length L takes about 1.21 L + 0.0035 L² ps into an x1 gate input.
+
+At release 1.3 the median setup slack at SS of the registers of dispatch and its links was 59 ps, of
+the return links 58 ps and of the retire control 94 ps. Less a margin of 5 ps for detours and coupling,
+and with the 5% derate, a new wire may take (58 - 5) / 1.05 = 50 ps. At 25 um the wire takes 32.5 ps
+and its slew of about 97 ps costs the next gate 17 ps, 49.5 ps together, so the reach is 25 um. It
+serves half of the control registers. The rest, and every fix that adds a gate level to an existing
+path, has less room: such a fix needs a cluster nearer than the reach or a cycle more. At the 10th
+percentile of the control registers (35 to 37 ps) no wire fits. The ``aclk`` and ``clk`` registers of
+the CSR and thermal logic have a 10th percentile of 385 and 357 ps, which would allow about 65 um.
+
+The core clusters stand on a staggered grid over the centre band, 8 columns of 45.9 um and 5 rows of
+19.4 um, every other row shifted by half a column. That leaves at most 45.9 / 4 + 19.4 / 2 = 21.2 um
+from a point inside the band to a cluster, against 32.6 um for a square grid of the same count. Two
+more stand in each row strip east of the macro rows, where the legalizer puts a few retire registers.
+A cluster is added at the centre of the registers of each control unit (dispatch, each dispatch link
+and return link, each bank and the retire control) unless one stands within 15 um, and then one at
+each register that is still more than 22 um from a cluster of its clock, which covers the band's
+edges. The 3 um to the reach allows for the legalizer, which moves registers after the clusters are
+placed. Global placement leaves some registers over the macro rows, so each is taken at the band's
+edge, where the legalizer puts it. The sensor keep-out has no rows, so no spare stands in it. The
+spare check measures the reach again on the final layout: 21.5 um at worst and 12.2 um on average.
+
+The spare cells keep 0.3 um clear of the M5 strap columns, where the grid's via stacks close M3 and
+M4 tracks and the global route had overflowed (Power grid).
+
+Connections
+~~~~~~~~~~~
+
+The cells of a cluster go to the free sites nearest its point, largest first, and are fixed there
+(FIRM), so that no placement step moves them. Gate and flop inputs are tied to the cluster's own tie
+cells, and gate outputs are left open. The gates, the tie cells and the tie nets are don't-touch, so no
+repair sizes, buffers or removes them.
+
+A spare flop must serve as a register without any change below the metal. Its clock pin is put on
+the output of an always-on gate before the tree is built (``u_cg_always`` for ``clk``, ``u_cg_axi``
+for ``aclk``). Those gates pass the clock in every mode, and the tree builder places each spare flop
+in a leaf cluster of that gate's tree with the registers near it. ``D`` is tied low, ``SE`` is on
+``scan_en``, and the chains are stitched by location with the spare flops among the registers. The
+flops are not don't-touch, because the tree builder refuses such a flop and hold repair must be able
+to buffer its scan input. Their placement status keeps them in place, and their only output drives
+the next scan input, a short net that no repair sizes a driver for. The spare check confirms on the
+final layout that every spare is where and what the map says.
+
+The spare flops' clock costs are given in Spare flops above.
+
+Room for a change
+~~~~~~~~~~~~~~~~~
+
+A metal-only change reaches its spares through the routing that is already there. A control fix
+brings about 12 nets into or out of its cluster: about ten inputs from the design and two or three
+outputs. Each needs a free track across the 3 x 3 gcells around the cluster, three gcells long, in
+whichever direction it leaves. The plan therefore asks for 36 free track-gcells in each direction
+(M2 and M4 horizontal, M3 and M5 vertical) over those nine gcells at the end of global route. The
+global router's own capacity and usage are read from the routed database, so the figure already
+excludes its layer reserve and the blockages. Run record Release 1.4 gives the figure for each
+cluster and lists those below the ask.
+
+Spare-cell map
+~~~~~~~~~~~~~~
+
+The flow writes the map when it inserts the spares (``iwan_wpd_spares.csv`` among the hand-off views,
+generated by ``flow/spare_map.tcl``). It lists every spare with its master, placement origin,
+orientation, cluster, kind, the clock and scan chain of a flop, and what each pin is tied to. The
+spare check (``scripts/check_spares.py``, run by ``make signoff``) compares the final DEF with it.
+Every spare must be present, unmoved and unresized, each input tied to the listed tie cell of its own
+cluster and each output open. Every spare flop must be clocked from its gate's tree and reached on the
+walk of its chain from ``scan_in`` to ``scan_out``. The check also measures the reach.
+
 Timing budgets
 --------------
 
@@ -1126,8 +1331,9 @@ count more than any other parameter.
      - about 86,400 cells
      - to be confirmed by the next flow run
 
-The plan estimated about 85,000 cells, and the sign-off machine fits about 110,000 synthesized cells
-in one level. Four banks come nearest the estimate, so 4 is the default. The revision kept the
+The first estimate was about 85,000 cells, and the sign-off machine fits about 110,000 synthesized
+cells in one level. Four banks came nearest the estimate, so 4 is the default, and the planned size is
+what four banks give, about 72,000 cells (71,619 at release 1.3). The revision kept the
 throughput at 4 banks, because each bank reads one macro set and writes the other in the same cycle.
 
 Verification
