@@ -265,6 +265,64 @@ The trials of the grid above, with the chains ordered by place, inserted 6,731 a
 buffers at the tree, so the lower count lies within the spread that placement alone gives. The
 overflow did not fall, and the change was not taken. The run stopped at the grt stage.
 
+Release 1.4: spare cells
+------------------------
+
+The spare cells of release 1.4 stand where global placement had put other cells, and the legalizer
+packs those around them. With the release 1.3 grid the grt stage then ended at 11 tracks, above the 8
+of release 1.3. Each run below went from the placement (the grid rows from the floorplan) to the end
+of the grt stage with the release 1.3 netlist, at seven threads, in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 16 20
+
+   * - layout
+     - end
+     - hold buffers inserted at global route
+     - outcome
+   * - release 1.3 (8872a2f), no spares
+     - 8
+     - 3,870
+     - release 1.3
+   * - 70 spare clusters on the staggered grid, release 1.3 grid
+     - 11
+     - 4,205
+     - not taken
+   * - the same with the spare cells kept off the M5 strap columns (69 clusters)
+     - 7
+     - 4,445
+     - not taken: three registers east of the macros out of reach
+   * - the same with two clusters in each row strip east of the macros (73 clusters)
+     - 11
+     - 5,098
+     - not taken
+   * - the same with an incremental global placement after the insertion
+     - 9
+     -
+     - not taken
+   * - the same with the clusters kept 10 um inside the band's edges
+     - 12
+     -
+     - not taken
+   * - 73 clusters, followpin stacks on every other M5 strap of each net, VSS straps half a pitch
+       from the VDD straps
+     - 7
+     - 4,420
+     - release 1.4
+   * - the same with an incremental global placement after the insertion
+     - 4
+     - 4,041
+     - not taken: -37.6 ps of setup in the final report
+
+The eight to twelve edges of the runs on the release 1.3 grid lay, as before, in the M5 strap columns
+(x = 61.6, 66.7, 77.5, 142.5, 147.6 and 228.6 um) within 10 um of the centre band's edges, most of
+them 5 to 20 um from the nearest cluster. The figure moved by four tracks between layouts that
+differ by two clusters, so the grid change of the Release 1.3 layout section, which had taken
+8872a2f from 8 to 3 tracks, was taken up again. It ended at 7 tracks with the spares, and its final
+report read +7.5 ps of setup and +11.8 ps of hold at SS and FF. The incremental placement spread the
+cells without timing and lost 37 ps after the tree, which repair did not recover.
+
 Not met and not checked
 -----------------------
 

@@ -486,3 +486,53 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - not recorded
      - Release 1.3 recovery pass
+   * - spare cells on the release 1.3 grid, 70 clusters
+     - 1e5d49f without the strap clearance, the east clusters and the grid change
+     - GDS
+     - +6.3 (flow)
+     - 0
+     - +12.8 (flow)
+     - 11 at the end of the grt stage
+     - 0
+     - 
+     - Global route overflow
+   * - spare cells kept off the strap columns, 69 clusters
+     - 1e5d49f without the east clusters and the grid change
+     - grt
+     - not finished
+     - 
+     - 
+     - 7
+     - not routed
+     - 
+     - Global route overflow
+   * - 73 clusters on the release 1.3 grid
+     - 1e5d49f without the grid change
+     - GDS
+     - +5.1 (flow)
+     - 0
+     - +11.9 (flow)
+     - 11
+     - 0
+     - 
+     - Global route overflow
+   * - release 1.4 layout (``layout``)
+     - 1e5d49f
+     - GDS, hand-off views, clock tree report, spare check and room
+     - +7.5 (flow)
+     - 0
+     - +11.8 (flow)
+     - 7
+     - 0
+     - 15,383 (cells)
+     - Release 1.4 spare cells
+   * - the same with an incremental placement after the spares
+     - 1e5d49f with one more placement step
+     - GDS
+     - -37.6 (flow)
+     - 
+     - +8.5 (flow)
+     - 4
+     - 0
+     - 
+     - Global route overflow
