@@ -979,7 +979,7 @@ Spare flops
 The 106 spare flops of Metal-only changes hang on the always-on trees: 85 on ``u_cg_always`` (``clk``)
 and 21 on ``u_cg_axi`` (``aclk``). The tree builder puts each in a leaf cluster with the registers
 around it. The figures below come from the clock tree report and from a timing session of the routed
-layout (``scripts/spare_clocks.tcl``, mode ``func``) on the flow at 1e5d49f, whose layout the release
+layout (``make spare-clocks``, mode ``func``) on the flow at 1e5d49f, whose layout the release
 1.4 release run built again.
 
 .. list-table:: Cost of the spare flops in the clock trees

@@ -20,3 +20,11 @@ clock-report:
 aclk-offset:
 	$(PYTHON) scripts/aclk_offset.py --netlist $(OFFSET_LAYOUT)/6_final.v --spef '$(VIEWS_DIR)/iwan_wpd_{corner}.spef' \
 	  --sdc constraints/func.sdc --libs ss $(LIBS_ss) --libs ff $(LIBS_ff) --work $(OFFSET_WORK) --threads 4
+
+# Clock arrival and slew of each spare flop against its 20 nearest registers of the same clock, at SS and FF
+.PHONY: spare-clocks
+spare-clocks:
+	mkdir -p $(BUILD)/checks/spares
+	$(foreach corner,ss ff,SPARE_CORNER=$(corner) SPARE_NEIGHBOURS=20 SPARE_LIBS="$(LIBS_$(corner))" \
+	  SPARE_DEF=$(CLOCK_LAYOUT)/6_final.def SPARE_SDC=constraints/func.sdc SPARE_SPEF=$(VIEWS_DIR)/iwan_wpd_$(corner).spef \
+	  SPARE_OUT=$(BUILD)/checks/spares/spare_clocks_$(corner).tsv openroad -exit -threads 4 scripts/spare_clocks.tcl &&) true
