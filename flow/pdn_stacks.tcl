@@ -52,19 +52,25 @@ foreach net_name {VDD VSS} {
         incr index
     }
 
-    # Sort the stack vias by followpin piece, and note whether each piece keeps a stack
+    # Sort the stack vias and their M3 and M4 landing patches by followpin piece, and note whether each piece
+    # keeps a stack
     set stacks [dict create]
     set keeps [dict create]
+    set patch_size [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia]} {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} {
+                    continue
+                }
+            } elseif {[[$box getTechLayer] getName] ni {M3 M4} || [$box getDX] >= $patch_size || [$box getDY] >= $patch_size} {
                 continue
             }
-            set via [$box getTechVia]
-            if {$via eq "NULL"} {
-                set via [$box getBlockVia]
-            }
-            if {[[$via getBottomLayer] getName] ni {M2 M3 M4} || [::over_macro $box $macro_boxes]} {
+            if {[::over_macro $box $macro_boxes]} {
                 continue
             }
             set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -109,4 +115,4 @@ foreach net_name {VDD VSS} {
     }
     puts "Power grid: $net_name keeps its followpin stacks on [expr {[llength $centres] - [dict size $dropped]}] of [llength $centres] M5 strap columns"
 }
-puts "Power grid: $removed followpin stack vias removed; $kept_pieces followpin pieces keep all their stacks"
+puts "Power grid: $removed followpin stack vias and landing patches removed; $kept_pieces followpin pieces keep all their stacks"
