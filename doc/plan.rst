@@ -754,7 +754,8 @@ The M5 straps of ``VDD`` and ``VSS`` stand half a pitch (2.7 um) apart, and each
 followpins to every other one of its M5 straps by a stack of vias. A stack lands on M3 and M4 and
 closes their tracks in the strap's column, and the global route overflowed in those columns near the
 centre band's edges. The followpins carry about 0.1 mV of the drop (run record Global route overflow),
-so half the stacks serve.
+so half the stacks serve. A followpin piece that would keep no stack, such as a short row between
+macro halos, keeps all of its own, and a removed stack takes its M3 and M4 landing patches with it.
 
 ``VDDTS`` has one bump of its own above the sensor and a stack of straps from M9 down to M6, which
 drops vias onto the sensor's M5 ``VDDTS`` stripes. The core straps on M5 to M9 are cut around that
@@ -979,7 +980,7 @@ Spare flops
 The 106 spare flops of Metal-only changes hang on the always-on trees: 85 on ``u_cg_always`` (``clk``)
 and 21 on ``u_cg_axi`` (``aclk``). The tree builder puts each in a leaf cluster with the registers
 around it. The figures below come from the clock tree report and from a timing session of the routed
-layout (``make spare-clocks``, mode ``func``) on the flow at 1e5d49f, whose layout the release
+layout (``make spare-clocks``, mode ``func``) on the flow at b3fa47d, whose layout the release
 1.4 release run built again.
 
 .. list-table:: Cost of the spare flops in the clock trees
@@ -994,26 +995,31 @@ layout (``make spare-clocks``, mode ``func``) on the flow at 1e5d49f, whose layo
      - 274 and 86
    * - clock tree cells (buffers and inverters)
      - 1,248 (266.0 um2)
-     - 1,269 (279.4 um2)
+     - 1,253 (277.8 um2)
    * - ``u_cg_always`` tree at SS: insertion, skew, worst slew
      - 433.4, 12.5, 46.1 ps
-     - 431.8, 27.3, 51.6 ps
+     - 435.3, 42.4, 53.7 ps
+   * - ``u_cg_axi`` tree at SS: insertion, skew, worst slew
+     - 438.2, 5.8, 41.5 ps
+     - 439.2, 4.8, 43.9 ps
    * - spare flop arrival against its 20 nearest registers of the same clock, SS
      - none
-     - -5.0 ps mean, -28.2 to +11.4 ps
+     - -6.3 ps mean, -35.6 to +20.5 ps
    * - the same at FF
      - none
-     - -0.4 ps mean, -12.0 to +8.7 ps
+     - -2.8 ps mean, -22.3 to +5.7 ps
    * - worst slew at a spare flop's clock pin, SS
      - none
-     - 49.8 ps
+     - 50.3 ps
    * - worst clock-path slew at any tree pin, SS
-     - 63.5 ps
-     - 65.9 ps, at a ``u_cg_dsp`` buffer
+     - 63.5 ps, at a position macro's clock pin
+     - 65.3 ps, at a color macro's clock pin
 
-The spread of a spare flop's arrival against its neighbours lies within the skew of the groups around
-it (up to 31 ps at SS within ``u_cg_ret`` and ``u_cg_sb``), because the neighbours sit behind other
-gates with their own trees. The clock power of the spare flops is given in run record Release 1.4.
+The spread of a spare flop's arrival against its neighbours is of the order of the skew of the
+register groups around it, because the neighbours sit behind other gates with their own trees. The
+``u_cg_always`` tree now spans the whole band, so its own skew rose from 12.5 to 42.4 ps at SS. A
+new register on a spare flop therefore needs its hold and setup read against the registers it
+meets, as any metal-only change does. The clock power of the spare flops is given in run record Release 1.4.
 
 Metal-only changes
 ------------------

@@ -309,6 +309,14 @@ of the grt stage with the release 1.3 netlist, at seven threads, in a build fold
        from the VDD straps
      - 7
      - 4,420
+     - not taken: 52 short followpin pieces lost their only stack (grid and LVS failed)
+   * - the same, where each followpin piece keeps its stacks unless it keeps one elsewhere
+     - 9
+     -
+     - not taken: the M3 and M4 landing patches of the removed stacks were left (grid failed)
+   * - the same with the landing patches removed with their stacks
+     - 4
+     - 4,712
      - release 1.4
    * - the same with an incremental global placement after the insertion
      - 4
@@ -320,8 +328,17 @@ The eight to twelve edges of the runs on the release 1.3 grid lay, as before, in
 them 5 to 20 um from the nearest cluster. The figure moved by four tracks between layouts that
 differ by two clusters, so the grid change of the Release 1.3 layout section, which had taken
 8872a2f from 8 to 3 tracks, was taken up again. It ended at 7 tracks with the spares, and its final
-report read +7.5 ps of setup and +11.8 ps of hold at SS and FF. The incremental placement spread the
-cells without timing and lost 37 ps after the tree, which repair did not recover.
+report read +7.5 ps of setup and +11.8 ps of hold. The first release run on that layout failed the
+sign-off's grid and LVS checks: 52 followpin pieces, short rows between macro halos and at the
+channel mouths, met only a strap whose stack had gone, so 1,355 ``VDD`` and 1,597 ``VSS`` pins were
+cut off from the grid. Each followpin piece now keeps its stacks unless it keeps one on another
+strap, which leaves 156 of the 36,762 vias in place. The grid check then found the small M3 and M4
+landing patches of the removed stacks left behind, about 1,000 of each net, and these now go with
+their vias. The layout of that grid ended the grt stage at 4 tracks, and passed the grid, LVS and
+slack checks (+12.5 ps of setup, +5.7 ps of hold, ``signoff run --only grid,lvs,slack``) before
+its release run. The figure of 9 on the grid with the patches left lies within the spread seen
+above. The incremental placement spread the cells without timing and lost 37 ps after the tree,
+which repair did not recover.
 
 Not met and not checked
 -----------------------

@@ -516,16 +516,16 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 
      - Global route overflow
-   * - release 1.4 layout (``layout``)
+   * - followpin stacks on every other M5 strap, first grid
      - 1e5d49f
-     - GDS, hand-off views, clock tree report, spare check and room
+     - GDS; a release run stopped after its grid and LVS checks failed
      - +7.5 (flow)
      - 0
      - +11.8 (flow)
      - 7
      - 0
      - 15,383 (cells)
-     - Release 1.4 spare cells
+     - Global route overflow
    * - the same with an incremental placement after the spares
      - 1e5d49f with one more placement step
      - GDS
@@ -536,3 +536,23 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 
      - Global route overflow
+   * - followpin pieces keep their only stack
+     - c94f67c
+     - GDS; grid check failed on the landing patches (``--only grid,lvs``)
+     - +3.2 (flow)
+     - 0
+     - +11.6 (flow)
+     - 9
+     - 0
+     - 15,337 (cells)
+     - Global route overflow
+   * - release 1.4 layout (``layout``)
+     - b3fa47d
+     - GDS, hand-off views, grid, LVS and slack checks, clock tree report, spare check and room
+     - +8.0 (flow), +12.5 (sign-off)
+     - 0
+     - +6.8 (flow), +5.7 (sign-off)
+     - 4
+     - 0
+     - 15,102 (cells)
+     - Release 1.4 spare cells
