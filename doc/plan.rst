@@ -754,8 +754,11 @@ The M5 straps of ``VDD`` and ``VSS`` stand half a pitch (2.7 um) apart, and each
 followpins to every other one of its M5 straps by a stack of vias. A stack lands on M3 and M4 and
 closes their tracks in the strap's column, and the global route overflowed in those columns near the
 centre band's edges. The followpins carry about 0.1 mV of the drop (run record Global route overflow),
-so half the stacks serve. A followpin piece that would keep no stack, such as a short row between
-macro halos, keeps all of its own, and a removed stack takes its M3 and M4 landing patches with it.
+so half the stacks were expected to serve. A followpin piece that would keep no stack, such as a
+short row between macro halos, keeps all of its own, and a removed stack takes its M3 and M4 landing
+patches with it. In the release 1.4 release run the drop rose from 1.60% and 1.61% to 1.99% on
+``VDD`` (at a hold buffer near the south edge of the band) and 2.17% on ``VSS``, within the 3% limit,
+so the followpins and the moved ``VSS`` straps carry more of it than that estimate.
 
 ``VDDTS`` has one bump of its own above the sensor and a stack of straps from M9 down to M6, which
 drops vias onto the sensor's M5 ``VDDTS`` stripes. The core straps on M5 to M9 are cut around that

@@ -556,3 +556,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 15,102 (cells)
      - Release 1.4 spare cells
+   * - CI from a fresh clone
+     - 24507e9
+     - ``.ci/run`` with an empty ``HOME``, 17 min 35 s wall with the release run and DRC draws beside it, 6 of 6 steps pass
+     - flow: met
+     - 0
+     - met
+     - not judged
+     - 0
+     - not recorded
+     - Release 1.4 spare cells
