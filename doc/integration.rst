@@ -6,9 +6,9 @@ eight shader cores and blend, with its registers on the AXI4-Lite bus at half th
 carries a thermal sensor with a supply of its own. This guide gives what you need to place, connect,
 feed and time the block in the chip. The ports and registers are specified in Iwan-WPD interface,
 and the design in Iwan-WPD specification. Every figure here comes from the release run of release
-1.3 (1245c8d), which built the layout of 8872a2f again from the frozen RTL with the changes after
-the freeze (Iwan-WPD specification, Changes after the freeze), or names the run and layout that
-made it.
+1.4 (bb27f02), which built the layout of b3fa47d with its spare cells again from the frozen RTL
+with the changes after the freeze (Iwan-WPD specification, Changes after the freeze), or names the
+run and layout that made it.
 
 Views
 -----
@@ -28,7 +28,7 @@ after the layout, and from a clean checkout you can point it at a routed layout 
    * - GDS
      - ``iwan_wpd.gds``
      - The routed block with the SRAM macros merged, the same file that passed DRC and LVS in the
-       release run (1245c8d). The sensor ``tsense`` is a cell reference whose layout comes with the
+       release run (bb27f02). The sensor ``tsense`` is a cell reference whose layout comes with the
        sensor's own views.
    * - LEF
      - ``iwan_wpd.lef``
@@ -65,7 +65,7 @@ after the layout, and from a clean checkout you can point it at a routed layout 
 Metal-only changes
 ------------------
 
-The layout carries 70 clusters of spare cells for a functional change in metal and vias alone. Their
+The layout carries 73 clusters of spare cells for a functional change in metal and vias alone. Their
 count, mix and reach are derived in Iwan-WPD specification, Metal-only changes. A change uses them as
 follows:
 
@@ -109,7 +109,7 @@ instead: each budget stands against the clock at its port, as the budget plus th
 input and the budget less the mean arrival for an output. The mean arrival differs by corner, so each
 mode has one file for each corner.
 
-.. list-table:: Mean clock arrival at the registers in the release run (1245c8d), ``make views``
+.. list-table:: Mean clock arrival at the registers in the release run (bb27f02), ``make views``
    :header-rows: 1
    :widths: 20 40 40
 
@@ -117,27 +117,30 @@ mode has one file for each corner.
      - ``clk``
      - ``aclk``
    * - SS
-     - 441.47 ps
-     - 438.11 ps
+     - 446.49 ps
+     - 438.75 ps
    * - TT
-     - 312.46 ps
-     - 304.19 ps
+     - 317.14 ps
+     - 305.06 ps
    * - FF
-     - 239.80 ps
-     - 226.39 ps
+     - 244.34 ps
+     - 227.34 ps
 
-The clock tree report on the same layout reads these arrivals within 0.2 ps. The sign-off's helper
-found up to 3.4 ps less in the release run (1245c8d), 438.12 ps for ``clk`` and 436.25 ps for
-``aclk`` at SS, so a port path reads up to 3.4 ps more or less slack under the hand-off
-constraints than in sign-off. The worst port path of the release run, setup from
-``core4_ret_valid`` with +23.3 ps at SS, stays positive either way.
+The clock tree report on the same layout reads these arrivals within 0.1 ps. The sign-off's helper
+found from 0.8 ps more to 1.3 ps less in the release run (bb27f02), 445.19 ps for ``clk`` and
+437.48 ps for ``aclk`` at SS, so a port path reads up to 1.3 ps more or less slack under the
+hand-off constraints than in sign-off. The worst port paths of the release run stay positive either
+way: the maximum delay from ``rst_n`` to the first stage of its synchronizer
+(``u_rst_sync_core.stage[0]``) with +12.5 ps at SS, and hold from ``ras_quad1[41]`` with +5.7 ps
+at FF.
 
 The hand-off constraints declare ``aclk`` at its port as a 1,904 ps clock that rises with ``clk``,
 because the divider lies outside the block and a generated clock at the port has no path from its
 master, which the open timer reports. On the final layout before release 1.0 (2e11e14) at SS both
 declarations gave the same slack on all 523 setup and hold checks of ``aclk`` register inputs and on
 all 202 checks of registers that a path between the two clocks reaches. This comparison was
-repeated neither on the layout of releases 1.0 to 1.2 (f6b54e2) nor on the release 1.3 layout.
+repeated neither on the layout of releases 1.0 to 1.2 (f6b54e2) nor on the layouts of releases 1.3
+and 1.4.
 
 ``make views-check`` times each view alone in the open timer and the flat routed layout (its DEF and
 the corner's SPEF, with the constraints the view was written from) under the same conditions: an
@@ -153,17 +156,17 @@ The view is the layout tool's timing of the block, while sign-off times the flat
 timer. The two timers differ by a few picoseconds. On the largest difference found on the final
 layout before release 1.0 (2e11e14), hold at ``core1_dsp_ready`` at SS, the view equals the layout
 tool's own flat timing, and the gap lies in two AND-OR gates whose delay depends on the state of
-their other inputs. In the release run (1245c8d) the largest difference is a hold check at a return
-link's valid input (``core4_ret_valid`` at SS), which was not traced. The flow already allows for
-such a gap: its setup repair aims 20 ps above zero and the hold repair on the routed layout 8 ps,
-the latter because sign-off has read hold a few picoseconds worse than the layout tool. A view may
-therefore read better than flat timing by at most those margins, 20 ps on setup checks and late
-arrivals and 8 ps on hold checks and early arrivals, or the top's own repair would no longer cover
-it. A view that reads worse costs the chip margin but causes no failure. It may read worse by up to
-the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a view of the wrong
-corner, which read 17 to 83 ps off on the check's test case.
+their other inputs. In the release run (bb27f02) the largest difference is a hold check at a
+dispatch link's ready input (``core7_dsp_ready`` at SS), which was not traced. The flow already
+allows for such a gap: its setup repair aims 20 ps above zero and the hold repair on the routed
+layout 8 ps, the latter because sign-off has read hold a few picoseconds worse than the layout tool.
+A view may therefore read better than flat timing by at most those margins, 20 ps on setup checks
+and late arrivals and 8 ps on hold checks and early arrivals, or the top's own repair would no
+longer cover it. A view that reads worse costs the chip margin but causes no failure. It may read
+worse by up to the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a
+view of the wrong corner, which read 17 to 83 ps off on the check's test case.
 
-.. list-table:: Timing views against flat timing in the release run (1245c8d), ``make views-check``
+.. list-table:: Timing views against flat timing in the release run (bb27f02), ``make views-check``
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -172,17 +175,17 @@ corner, which read 17 to 83 ps off on the check's test case.
      - better on hold and early arrival (limit 8 ps)
      - worse (limit 30 ps)
    * - SS
-     - 5.23 ps, ``axi_awvalid`` to ``axi_awready``
-     - 4.51 ps, ``axi_wvalid`` to ``axi_awready``
-     - 17.88 ps, hold at ``core4_ret_valid``
+     - 5.38 ps, ``axi_awvalid`` to ``axi_awready``
+     - 4.44 ps, ``axi_wvalid`` to ``axi_awready``
+     - 15.83 ps, hold at ``core7_dsp_ready``
    * - TT
-     - 3.31 ps, ``axi_awvalid`` to ``axi_awready``
-     - 2.88 ps, ``axi_wvalid`` to ``axi_awready``
-     - 12.04 ps, hold at ``core6_ret_valid``
+     - 3.36 ps, ``axi_awvalid`` to ``axi_awready``
+     - 2.90 ps, ``axi_wvalid`` to ``axi_awready``
+     - 11.64 ps, hold at ``core7_dsp_ready``
    * - FF
      - 2.17 ps, ``axi_awvalid`` to ``axi_awready``
-     - 2.26 ps, ``axi_wvalid`` to ``axi_awready``
-     - 10.35 ps, hold at ``core6_ret_valid``
+     - 2.15 ps, ``axi_wvalid`` to ``axi_awready``
+     - 9.27 ps, hold at ``core7_dsp_ready``
 
 Every view holds the same input-to-output arcs as the flat block, from ``axi_awvalid`` and
 ``axi_wvalid`` to ``axi_awready`` and ``axi_wready`` (see Pins). Test mode opens no other, because
@@ -192,7 +195,7 @@ mode from the netlist and the shift-mode constraints.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Results of ``make views-check`` in the release run (1245c8d)
+.. list-table:: Results of ``make views-check`` in the release run (bb27f02)
    :header-rows: 1
    :widths: 16 48 36
 
@@ -218,11 +221,11 @@ Checks of the views
    * - ``views-parasitics``
      - Each corner's SPEF reads without a warning and annotates every net of the netlist that has a
        load.
-     - 110,519 of 110,580 nets; the other 61 have a driver and no load, so no wire
+     - 108,896 of 110,129 nets; the other 1,233 have a driver and no load, so no wire
    * - ``views-gds``
      - The GDS has the same SHA-256 as the layout's, and the sign-off run that read that file after
        it was written passed DRC and LVS.
-     - pass, SHA-256 f5c631faeb987e5d...
+     - pass, SHA-256 0d3ce3d5071f04c8...
 
 Pins
 ----
@@ -279,7 +282,7 @@ Clocks
    * - ``sens_clk``
      - 20 ns
      - 50 MHz at any phase, asynchronous to the others. It drives only the sensor, through four
-       buffers in a line in the layout of the release run (1245c8d).
+       buffers in a line in the layout of the release run (bb27f02).
 
 The CSR paths between ``clk`` and ``aclk`` are ordinary timed paths with no synchronizer. The
 constraints declare ``aclk`` as a clock generated from ``clk`` at its port, so the block was timed
@@ -298,11 +301,11 @@ with the two clocks exactly in phase at its pins, and you must deliver them that
    * - offset
      - At most 10 ps either way. An offset adds to the skew of every path between the two
        domains. With ``aclk`` 10 ps late and 10 ps early at its pin in mode ``func``, the worst
-       slack between the two clocks was +408.0 ps for setup at SS (from ``clk`` to ``aclk``, with
-       ``aclk`` early) and +17.4 ps for hold at FF (from ``aclk`` to ``clk``, with ``aclk``
-       early), and the worst of all paths stayed at +18.6 ps for setup at SS and +12.5 ps for
-       hold at FF. These figures come from the project's aclk offset check (``make aclk-offset``)
-       in the release run (1245c8d). A larger offset has not been timed.
+       slack between the two clocks was +408.5 ps for setup at SS (from ``clk`` to ``aclk``, with
+       ``aclk`` early) and +16.9 ps for hold at FF (from ``clk`` to ``aclk``, with ``aclk``
+       late), and the worst of all paths stayed at +11.0 ps for setup at SS and +6.6 ps for hold
+       at FF. These figures come from the project's aclk offset check (``make aclk-offset``) in
+       the release run (bb27f02). A larger offset has not been timed.
    * - insertion delay
      - Nothing to do. The block builds its ``aclk`` tree to the insertion delay of its ``clk``
        tree (Measured figures).
@@ -450,7 +453,7 @@ interface, Thermal sensor.
      - what the chip needs
    * - position
      - Lower left corner at (111.252, 130.800) um, centre at (117.252, 135.800) um, orientation N,
-       in the layout of the release run (1245c8d).
+       in the layout of the release run (bb27f02).
    * - supply
      - ``VDDTS`` at core voltage, fed by one bump of its own (Bump map) and a stack of straps from
        M9 down to M6 that drops vias onto the sensor's M5 stripes. The core straps on M5 to M9 are
@@ -459,7 +462,7 @@ interface, Thermal sensor.
    * - ground
      - ``VSS`` is shared with the core and joined in metal inside the block.
    * - drop
-     - At most 2% on ``VDDTS``, counted from its bump. The release run (1245c8d) measured 0.090%
+     - At most 2% on ``VDDTS``, counted from its bump. The release run (bb27f02) measured 0.090%
        (0.627 mV) in sign-off, and 0.086% (0.605 mV) with the project's own drop script.
    * - trims
      - ``TRIM[7:0]`` is driven from the register SENSOR_TRIM (reset value 0x80). A write while
@@ -467,13 +470,13 @@ interface, Thermal sensor.
        Write the trim before you enable throttling.
    * - keep-out
      - A 4 um placement halo and a routing blockage for signals on M1 to M5 over the footprint,
-       which leaves the M4 pin strip on its west edge open. In the release run (1245c8d) the
+       which leaves the M4 pin strip on its west edge open. In the release run (bb27f02) the
        project's own checks found no standard cell within 4 um of the sensor, and no signal wiring
        on M1 to M5 over it beyond the sensor's pins and that pin strip. On the layout of releases
        1.0 to 1.2 (f6b54e2) the only such wiring in the strip was a 24 by 32 nm M4 patch of the
        sensor's own ``TRIM[2]`` net. The wiring inside the strip was not listed again on the
-       release 1.3 layout. The chip routes nothing over the block, so nothing more is needed from
-       you.
+       layouts of releases 1.3 and 1.4. The chip routes nothing over the block, so nothing more is
+       needed from you.
 
 Bump map
 --------
@@ -494,7 +497,7 @@ The 25 um pitch over the macro rows is the block's request, because two 3.0 mW m
 be analysed again, since a 50 um lattice there was estimated at 3.0 to 3.2% of drop (Iwan-WPD
 design review, DR5).
 
-The tables below give the bumps of the layout of the release run (1245c8d) in the block's
+The tables below give the bumps of the layout of the release run (bb27f02) in the block's
 coordinates, with the die's lower left corner at the origin and a die of 370.95 x 185.49 um. The
 power grid step (``flow/bumps.tcl``) lays the bumps out by the rules above and writes the M9 feed
 points under each pad into ``signoff/iwan_wpd.sources.toml``, which the sign-off drop analysis uses
@@ -587,35 +590,35 @@ Measured figures
      - run
    * - die
      - 370.95 x 185.49 um
-     - release run (1245c8d)
+     - release run (bb27f02)
    * - worst setup slack
-     - +23.3 ps (``func``, SS), +3,260.8 ps (``shift``, SS)
-     - release run (1245c8d)
+     - +12.5 ps (``func``, SS), +3,263.2 ps (``shift``, SS)
+     - release run (bb27f02)
    * - worst hold slack
-     - +12.2 ps (``func`` and ``shift``, FF)
-     - release run (1245c8d)
+     - +5.7 ps (``func``, FF), +7.0 ps (``shift``, FF)
+     - release run (bb27f02)
    * - port-register skew from the mean clock arrival
-     - 32.8 ps for ``clk`` (limit 47.6 ps) and 3.9 ps for ``aclk`` (limit 95.2 ps), the worst in
+     - 29.5 ps for ``clk`` (limit 47.6 ps) and 5.5 ps for ``aclk`` (limit 95.2 ps), the worst in
        mode ``func`` at SS, TT and FF
-     - release run (1245c8d)
+     - release run (bb27f02)
    * - worst register clock-pin slew
-     - 42.4 ps at TT (limit 60 ps)
-     - release run (1245c8d)
+     - 37.9 ps at TT (limit 60 ps)
+     - release run (bb27f02)
    * - worst clock-path slew at any tree pin, macro clock pins included
-     - 63.5 ps at SS, 55.1 ps at TT and 51.2 ps at FF, in both modes (limit 67 ps)
-     - clock tree report, release run (1245c8d)
+     - 65.3 ps at SS, 56.7 ps at TT and 52.6 ps at FF, in both modes (limit 67 ps)
+     - clock tree report, release run (bb27f02)
    * - power over the workload's busy window
-     - 276.1 mW, of which 52.8 mW in standard cells and 223.3 mW in the macros (an estimate)
-     - release run (1245c8d), bench ``test=workload``
+     - 276.7 mW, of which 53.4 mW in standard cells and 223.3 mW in the macros (an estimate)
+     - release run (bb27f02), bench ``test=workload``
    * - standard-cell power when idle
-     - 3.26 mW, 6.2% of full load (6.2% also in the workload's own idle window)
-     - idle power runs of the release run (1245c8d)
+     - 3.85 mW, 7.2% of full load (7.2% also in the workload's own idle window)
+     - idle power runs of the release run (bb27f02)
    * - static drop on ``VDD`` and ``VSS``
-     - 1.60% and 1.61%, with the power of the workload's busy window above
-     - release run (1245c8d)
+     - 1.99% and 2.17%, with the power of the workload's busy window above
+     - release run (bb27f02)
    * - static drop on ``VDDTS``
      - 0.090% (sign-off), 0.086% (project's own script)
-     - release run (1245c8d)
+     - release run (bb27f02)
 
 .. list-table:: Clock insertion delays
    :header-rows: 1
@@ -625,23 +628,23 @@ Measured figures
      - mean insertion delay at the registers (earliest to latest)
      - run
    * - ``clk`` at SS
-     - 441.6 ps (420.2 to 476.8 ps)
-     - clock tree report, release run (1245c8d)
+     - 446.6 ps (409.3 to 476.8 ps)
+     - clock tree report, release run (bb27f02)
    * - ``clk`` at TT
-     - 312.4 ps (295.1 to 338.0 ps)
-     - clock tree report, release run (1245c8d)
+     - 317.1 ps (289.9 to 337.5 ps)
+     - clock tree report, release run (bb27f02)
    * - ``clk`` at FF
-     - 239.7 ps (225.0 to 260.0 ps)
-     - clock tree report, release run (1245c8d)
+     - 244.3 ps (222.1 to 259.2 ps)
+     - clock tree report, release run (bb27f02)
    * - ``aclk`` at SS
-     - 438.1 ps (434.1 to 440.2 ps), 3.5 ps ahead of ``clk``
-     - clock tree report, release run (1245c8d)
+     - 438.8 ps (435.4 to 444.7 ps), 7.8 ps ahead of ``clk``
+     - clock tree report, release run (bb27f02)
    * - ``aclk`` at TT
-     - 304.2 ps (301.2 to 307.1 ps), 8.2 ps ahead of ``clk``
-     - clock tree report, release run (1245c8d)
+     - 305.1 ps (300.9 to 307.8 ps), 12.0 ps ahead of ``clk``
+     - clock tree report, release run (bb27f02)
    * - ``aclk`` at FF
-     - 226.3 ps (223.2 to 229.6 ps), 13.4 ps ahead of ``clk``
-     - clock tree report, release run (1245c8d)
+     - 227.3 ps (223.1 to 230.4 ps), 16.9 ps ahead of ``clk``
+     - clock tree report, release run (bb27f02)
 
 Estimates
 ---------
@@ -670,7 +673,7 @@ These figures rest on views that are not characterized, so they are estimates.
        than from a characterized circuit.
 
 The four sign-off checks that share the timing audit (sdc, constrained, exceptions and clocks) ran
-to the end and passed in the release run (1245c8d), with the port-register skew and clock-pin slew
+to the end and passed in the release run (bb27f02), with the port-register skew and clock-pin slew
 given under Measured figures. The clocks check judges the registers' clock pins only. The clock tree
 report reads every pin of every tree, the macros' and the sensor's clock pins included, and fails
 where one is over the clock-path transition limit of 67 ps.

@@ -566,3 +566,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - not recorded
      - Release 1.4 spare cells
+   * - release 1.4 release run from a clean clone
+     - bb27f02
+     - ``make signoff SIGNOFF_FLAGS=--release`` (158 min 14 s), SIGNOFF PASS with 30 checks; own checks pass, the spare check included
+     - +12.5
+     - 0
+     - +5.7 at FF
+     - 4 at the end of the grt stage
+     - 0
+     - 68,808 (die); 15,102 (cells)
+     - Release 1.4 spare cells
