@@ -60,9 +60,9 @@ build folder of its own, whose layout the release run built again.
      - at most 8; the row stays open unless 0
    * - DRC windows drawn on the release GDS
      - 539 of 722
-     - 501 of 722 over 20 draws (``release`` and seeds 1 to 14 and 21 to 25), every draw passing with
-       no marker beyond the stock rules; 78 of the 86 windows with spare cells drawn, the 8 others
-       listed by position in ``runs/drc_windows_1.4/coverage.txt``
+     - 532 of 722 over 25 draws (``release`` and seeds 1 to 14, 17, 21 to 25, 45, 53, 69 and 111),
+       every draw passing with no marker beyond the stock rules; all 86 windows with spare cells
+       drawn, the 190 windows never drawn listed by position in ``runs/drc_windows_1.4/coverage.txt``
      - every window with a spare cluster drawn at least once
    * - spare cells
      - none
@@ -337,52 +337,73 @@ between registers behind different fine gates (6,010 in release 1.3) and 1,272 o
 DRC windows
 -----------
 
-The release run drew the default windows, and ``signoff run --only drc --seed N`` with an output
-folder of its own drew seeds 1 to 14 and 21 to 25 on a build of the same layout (b3fa47d, the same
-final DEF) beside the release run. Every draw passed with no marker beyond the stock rules. Together
-they checked 501 of the die's 722 windows and 78 of the 86 windows that hold spare cells
-(``python3 scripts/drc_windows.py count ... --spares``, in ``runs/drc_windows_1.4/coverage.txt``
-with every window never drawn). The draw favours windows with more signal wires, and the eight spare
-windows never drawn hold few:
+The release run drew the default windows. ``signoff run --only drc --seed N``, each with an output
+folder of its own, drew seeds 1 to 14 and 21 to 25 on a build of the same layout (b3fa47d, the same
+final DEF) beside the release run, and seeds 17, 45, 53, 69 and 111 later on the release run's own
+GDS. Every draw passed with no marker beyond the stock rules. Together they checked 532 of the die's
+722 windows and all 86 windows that hold spare cells (``python3 scripts/drc_windows.py count ...
+--spares``, in ``runs/drc_windows_1.4/coverage.txt`` with the 190 windows never drawn, 157 of them
+overlapping a macro).
+
+The draw favours windows with more signal wires, and after the first 20 draws eight spare windows,
+at the die's east and west edges and at the band's north edge, had not been drawn. A draw writes its
+145 window clips within two minutes of its start, so seeds 15 to 20, 26 to 123, 126 and 127 were each
+started on the release GDS and stopped once their clips were written, and the windows of those clips
+were read. Those stopped runs checked nothing and count nowhere. Five of the seeds that drew the
+missing windows were then run in full (about 24 min each at ``-j 3``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 14 40 20 26
 
    * - window
      - lower left and upper right (um)
      - clusters
+     - drawn by seed
    * - 74
      - (351.424, 9.763) (361.186, 19.525)
      - c42, in the row strip east of the south macro row
+     - 69
    * - 75
      - (361.186, 9.763) (370.948, 19.525)
      - c42
+     - 17
    * - 266
      - (0.000, 68.339) (9.762, 78.102)
      - a4, at the west edge of the band
+     - 45
    * - 343
      - (9.762, 87.865) (19.524, 97.627)
      - c16, near the west edge of the band
+     - 111
    * - 454
      - (351.424, 107.390) (361.186, 117.153)
      - c31, at the east end of the band
+     - 17
    * - 563
      - (302.615, 136.678) (312.377, 146.441)
      - c57, at the north edge of the band
+     - 111
    * - 606
      - (351.424, 146.441) (361.186, 156.204)
      - c40, in the row strip east of the north macro row
+     - 69
    * - 607
      - (361.186, 146.441) (370.948, 156.204)
      - c40
+     - 53
+
+Each of the five full draws passed with no marker beyond the stock rules (184,030 to 189,117 stock
+markers, the range of the earlier draws). The DRC row stays open in ``signoff/pending`` for the 190
+windows that no draw has taken.
 
 Not met and not run
 -------------------
 
-Two targets stay open in ``signoff/pending``. The global route ends with 4 tracks of overflow against
-the target of 0, within the job's bound of 8. Eight of the 86 windows that hold spare cells have not been drawn in 20
-draws, and the DRC row stays open with them listed (DRC windows).
+Two rows stay open in ``signoff/pending``. The global route ends with 4 tracks of overflow against
+the target of 0, within the job's bound of 8. Every window that holds spare cells has been drawn,
+but 190 of the die's 722 windows have not been drawn in 25 draws, and the DRC row stays open with
+them listed (DRC windows).
 
 Weaknesses found in this work, none of them a failed check:
 
@@ -405,6 +426,6 @@ Weaknesses found in this work, none of them a failed check:
   straps are not known.
 
 Not run: the drop, DRC and the rest of the sign-off on the grid and placement trials of Global route
-(only grid, LVS and slack on the layout before its release run), DRC draws at seeds other than those
-counted above, a metal-only change on the spares themselves, and the mutants check at seeds other
-than the default.
+(only grid, LVS and slack on the layout before its release run), DRC draws in full at seeds other
+than those counted above (the screened seeds were stopped once their clips were written), a
+metal-only change on the spares themselves, and the mutants check at seeds other than the default.

@@ -576,3 +576,23 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 68,808 (die); 15,102 (cells)
      - Release 1.4 spare cells
+   * - DRC draws on the release 1.4 layout
+     - b3fa47d (the release run's final DEF)
+     - ``signoff run --only drc --seed N`` for seeds 1 to 14 and 21 to 25, each pass
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 (501 of 722 windows with the default draw)
+     - not recorded
+     - Release 1.4 spare cells
+   * - DRC draws on the release 1.4 GDS for the spare windows
+     - bb27f02 (the release run's GDS)
+     - ``signoff run --only drc --seed N`` for seeds 17, 45, 53, 69 and 111, each pass; seeds 15 to 20, 26 to 123, 126 and 127 started and stopped once their clips were written, to read which windows they draw
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 (532 of 722 windows, all 86 with spare cells)
+     - not recorded
+     - Release 1.4 spare cells
