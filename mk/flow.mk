@@ -144,3 +144,32 @@ equivalence: $(EQUIVALENCE_DB)
 	$(call EQUIVALENCE_REF,$(EQUIVALENCE_DIR))
 	$(call EQUIVALENCE_JOB,$(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR)/final.v,$(EQUIVALENCE_STAGES))
 	$(call EQUIVALENCE_RUN,$(EQUIVALENCE_DIR))
+
+# Rehearsal of a metal-only change on the spare cells of one cluster, on a copy of the final layout in a flow
+# variant of its own, through the final report and the GDS; the build's own layout is not touched
+REHEARSAL_CLUSTER ?= c20
+REHEARSAL_RESULTS := $(FLOW_WORK)/results/asap7/iwan_wpd/rehearsal
+
+.PHONY: spare-rehearsal
+spare-rehearsal: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/3_3_spares.csv
+	rm -rf $(REHEARSAL_RESULTS) && mkdir -p $(REHEARSAL_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/3_3_spares.csv $(REHEARSAL_RESULTS)/
+	$(FLOW_MAKE) FLOW_VARIANT=rehearsal run RUN_SCRIPT=$(abspath flow/spare_rehearsal.tcl) RUN_LOG_NAME_STEM=6_rehearsal \
+	  REHEARSAL_CLUSTER=$(REHEARSAL_CLUSTER) REHEARSAL_MAP=$(REHEARSAL_RESULTS)/3_3_spares.csv
+	grep -q "rehearsal: wrote 6_1_fill.odb" $(FLOW_WORK)/logs/asap7/iwan_wpd/rehearsal/6_rehearsal.log
+	$(FLOW_MAKE) FLOW_VARIANT=rehearsal do-6_report do-gds
+
+# The rehearsal's layout against the release layout that it started from: the sign-off's frozen check with every
+# cell kept in place (a configuration of its own, written here), and its layout checks on the changed wiring
+REHEARSAL_CHECK := $(BUILD)/rehearsal
+
+.PHONY: spare-rehearsal-check
+spare-rehearsal-check:
+	mkdir -p $(REHEARSAL_CHECK)
+	cp $(FLOW_RESULTS)/6_final.def $(REHEARSAL_CHECK)/start.def
+	printf '%s\n' 'include = ["signoff/iwan_wpd.toml"]' '' '[frozen]' 'start = "$(REHEARSAL_CHECK)/start.def"' \
+	  'keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "outline"]' \
+	  'reason = "a metal-only change on the spare cells keeps every cell where it is and changes no mask below the metal"' \
+	  > $(REHEARSAL_CHECK)/frozen.toml
+	signoff run $(REHEARSAL_CHECK)/frozen.toml --only frozen,placement,grid,lvs,routing -v \
+	  -D results=$(REHEARSAL_RESULTS) -j 6 --out $(REHEARSAL_CHECK)/signoff
