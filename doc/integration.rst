@@ -77,11 +77,23 @@ follows:
    (role ``reset``). A two-input multiplexer is an AO22 with one of the cluster's inverters on the
    select.
 3. Take each used input off its tie cell (``tie:INSTANCE`` in the map) and put it on its new net, and
-   put each used output on its load. Leave the spare flop's ``CLK``, ``SE``, ``SI`` and ``QN`` as
+   put each used output on its load. The spare gates carry a don't-touch mark, which the layout tool
+   holds against any change of their pins: lift it for each pin that moves and set it again. Leave the spare flop's ``CLK``, ``SE``, ``SI`` and ``QN`` as
    they are: the flop is already on its clock tree and on scan chain ``chain``, so it needs no new
    clock wiring and keeps the chain whole. Its ``D`` is the only flop pin to rewire.
 4. Reroute only the changed nets and check with the frozen base layers that no cell has moved and no
    mask below the metal has changed. The unused spares stay tied.
+5. Write a spare-cell map that marks the used spares: the spare check holds a layout to its map and
+   fails on every spare pin that a change rewired.
+
+``make spare-rehearsal`` runs these steps on a copy of the final layout for one cluster, with a change
+of no function of its own, and ``make spare-rehearsal-check`` holds the result to the layout it started
+from with the sign-off's frozen check. On the release 1.4 layout (run record Rehearsal of a metal-only
+change) the router laid the eleven changed nets in about a second without a violation, and frozen,
+placement, grid, LVS, routing and DRC passed. The same run shows two costs to plan for: a spare flop
+is clocked from the always-on tree, 17 ps before registers behind fine gates at SS and up to 54 ps at
+FF, so a path from it into such a register needs a spare buffer or inverter pair for hold; and a path
+into it has that much less setup.
 
 A change is easiest where the room for it is largest. Run record Release 1.4 lists, for each cluster,
 the free routing tracks around it at the end of global route, and the clusters with less than the

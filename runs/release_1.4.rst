@@ -427,5 +427,8 @@ Weaknesses found in this work, none of them a failed check:
 
 Not run: the drop, DRC and the rest of the sign-off on the grid and placement trials of Global route
 (only grid, LVS and slack on the layout before its release run), DRC draws in full at seeds other
-than those counted above (the screened seeds were stopped once their clips were written), a
-metal-only change on the spares themselves, and the mutants check at seeds other than the default.
+than those counted above (the screened seeds were stopped once their clips were written), and the
+mutants check at seeds other than the default. A metal-only change on the spares was rehearsed
+after the release on one cluster, with a change of no function of its own (run record Rehearsal of a
+metal-only change): frozen, placement, grid, LVS, routing and one DRC draw passed on its layout, and
+its findings are listed there.

@@ -596,3 +596,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0 (532 of 722 windows, all 86 with spare cells)
      - not recorded
      - Release 1.4 spare cells
+   * - rehearsal of a metal-only change on cluster c20
+     - 68b347e on the release 1.4 layout
+     - GDS of a flow variant; sign-off frozen, placement, grid, LVS, routing and DRC at seed 1 pass; spare check fails on the 9 rewired pins
+     - -55.0 (flow, at the spare flop's D)
+     - -55.0 (flow)
+     - -4.7 (flow, at FF)
+     - not judged
+     - 0
+     - 15,102 (cells, unchanged)
+     - Rehearsal of a metal-only change
