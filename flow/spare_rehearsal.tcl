@@ -67,7 +67,19 @@ set cy [expr {$sy / [dict size $spares]}]
 puts [format "rehearsal: cluster %s of %d cells at (%.1f, %.1f) um" $cluster [dict size $spares] \
           [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
 
-# The four registers of the design nearest to it whose D nets differ and are driven by a logic cell
+# The clock of the spare flop, which the registers of the change must share
+proc pin_clocks {pin} {
+    set names {}
+    foreach clock [get_property [get_pins $pin] clocks] {
+        lappend names [get_name $clock]
+    }
+    return [lsort -unique $names]
+}
+set flop_clocks [pin_clocks [$flop getName]/CLK]
+puts "rehearsal: spare flop [$flop getName] on [join $flop_clocks { }]"
+
+# The four registers of the design nearest to it on the same clock whose D nets differ and are driven by a logic
+# cell
 set candidates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -85,6 +97,9 @@ foreach candidate [lsort -integer -index 0 $candidates] {
     set inst [lindex $candidate 1]
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL" || [lsearch -exact $nets [$net getName]] >= 0 || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[pin_clocks [$inst getName]/CLK] ne $flop_clocks} {
         continue
     }
     set driver ""
