@@ -89,10 +89,11 @@ follows:
 ``make spare-rehearsal`` runs these steps on a copy of the final layout for one cluster, with a change
 of no function of its own, and ``make spare-rehearsal-check`` holds the result to the layout it started
 from with the sign-off's frozen check. On the release 1.4 layout (run record Rehearsal of a metal-only
-change) the router laid the eleven changed nets in about a second without a violation, and frozen,
-placement, grid, LVS, routing and DRC passed. The same run shows two costs to plan for: a spare flop
-is clocked from the always-on tree, 17 ps before registers behind fine gates at SS and up to 54 ps at
-FF, so a path from it into such a register needs a spare buffer or inverter pair for hold; and a path
+change), for clusters ``c20``, ``c52`` (the least routing room) and ``w0`` (``aclk``), the router laid
+the changed nets in about a second without a violation, and frozen, placement, grid, LVS, routing and
+a DRC draw over each change passed. The same runs show two costs to plan for: a spare flop is clocked
+from the always-on tree, in one case 17 ps before registers behind a fine gate at SS and 54 ps at FF,
+so a path from it into such a register may need a spare buffer or inverter pair for hold; and a path
 into it has that much less setup.
 
 A change is easiest where the room for it is largest. Run record Release 1.4 lists, for each cluster,

@@ -429,6 +429,6 @@ Not run: the drop, DRC and the rest of the sign-off on the grid and placement tr
 (only grid, LVS and slack on the layout before its release run), DRC draws in full at seeds other
 than those counted above (the screened seeds were stopped once their clips were written), and the
 mutants check at seeds other than the default. A metal-only change on the spares was rehearsed
-after the release on one cluster, with a change of no function of its own (run record Rehearsal of a
-metal-only change): frozen, placement, grid, LVS, routing and one DRC draw passed on its layout, and
-its findings are listed there.
+after the release on three clusters, with changes of no function of their own (run record Rehearsal
+of a metal-only change): frozen, placement, grid, LVS, routing and a DRC draw over the change passed
+on each layout, and the findings are listed there.

@@ -597,11 +597,31 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - not recorded
      - Release 1.4 spare cells
    * - rehearsal of a metal-only change on cluster c20
-     - 68b347e on the release 1.4 layout
+     - 68b347e and 5c709b4 on the release 1.4 layout
      - GDS of a flow variant; sign-off frozen, placement, grid, LVS, routing and DRC at seed 1 pass; spare check fails on the 9 rewired pins
      - -55.0 (flow, at the spare flop's D)
      - -55.0 (flow)
      - -4.7 (flow, at FF)
+     - not judged
+     - 0
+     - 15,102 (cells, unchanged)
+     - Rehearsal of a metal-only change
+   * - rehearsal of a metal-only change on cluster c52
+     - 5c709b4 on the release 1.4 layout
+     - GDS of a flow variant; sign-off frozen, placement, grid, LVS, routing and DRC at the default draw pass
+     - -4.1 (flow, at the spare flop's D)
+     - -4.1 (flow)
+     - +6.6 (flow, at FF)
+     - not judged
+     - 0
+     - 15,102 (cells, unchanged)
+     - Rehearsal of a metal-only change
+   * - rehearsal of a metal-only change on cluster w0
+     - 5c709b4 on the release 1.4 layout
+     - GDS of a flow variant; sign-off frozen, placement, grid, LVS, routing and DRC at seed 11 pass
+     - met (flow)
+     - 0
+     - met (flow)
      - not judged
      - 0
      - 15,102 (cells, unchanged)
