@@ -626,3 +626,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - 15,102 (cells, unchanged)
      - Rehearsal of a metal-only change
+   * - CI from a fresh clone
+     - cd2f531
+     - ``.ci/run`` with an empty ``HOME``, 13 min 11 s wall with rehearsal runs beside it, 6 of 6 steps pass
+     - flow: met
+     - 0
+     - met
+     - not judged
+     - 0
+     - not recorded
+     - Rehearsal of a metal-only change
