@@ -60,9 +60,10 @@ build folder of its own, whose layout the release run built again.
      - at most 8; the row stays open unless 0
    * - DRC windows drawn on the release GDS
      - 539 of 722
-     - 532 of 722 over 25 draws (``release`` and seeds 1 to 14, 17, 21 to 25, 45, 53, 69 and 111),
-       every draw passing with no marker beyond the stock rules; all 86 windows with spare cells
-       drawn, the 190 windows never drawn listed by position in ``runs/drc_windows_1.4/coverage.txt``
+     - 589 of 722 over 33 draws (``release`` and seeds 1 to 14, 17, 21 to 25, 45, 53, 69, 111, 130,
+       142, 183, 190, 193, 201, 203 and 212), every draw passing with no marker beyond the stock
+       rules; all 86 windows with spare cells drawn, the 133 windows never drawn listed by position in
+       ``runs/drc_windows_1.4/coverage.txt``
      - every window with a spare cluster drawn at least once
    * - spare cells
      - none
@@ -339,11 +340,11 @@ DRC windows
 
 The release run drew the default windows. ``signoff run --only drc --seed N``, each with an output
 folder of its own, drew seeds 1 to 14 and 21 to 25 on a build of the same layout (b3fa47d, the same
-final DEF) beside the release run, and seeds 17, 45, 53, 69 and 111 later on the release run's own
-GDS. Every draw passed with no marker beyond the stock rules. Together they checked 532 of the die's
-722 windows and all 86 windows that hold spare cells (``python3 scripts/drc_windows.py count ...
---spares``, in ``runs/drc_windows_1.4/coverage.txt`` with the 190 windows never drawn, 157 of them
-overlapping a macro).
+final DEF) beside the release run, and seeds 17, 45, 53, 69, 111, 130, 142, 183, 190, 193, 201, 203
+and 212 later on the release run's own GDS. Every draw passed with no marker beyond the stock rules.
+Together they checked 589 of the die's 722 windows and all 86 windows that hold spare cells
+(``python3 scripts/drc_windows.py count ... --spares``, in ``runs/drc_windows_1.4/coverage.txt`` with
+the 133 windows never drawn, 111 of them overlapping a macro).
 
 The draw favours windows with more signal wires, and after the first 20 draws eight spare windows,
 at the die's east and west edges and at the band's north edge, had not been drawn. A draw writes its
@@ -394,15 +395,22 @@ missing windows were then run in full (about 24 min each at ``-j 3``):
      - 53
 
 Each of the five full draws passed with no marker beyond the stock rules (184,030 to 189,117 stock
-markers, the range of the earlier draws). The DRC row stays open in ``signoff/pending`` for the 190
-windows that no draw has taken.
+markers, the range of the earlier draws).
+
+To widen the rest of the coverage, seeds 128 to 218 were screened the same way, recording every window
+that each draws, and the eight that added the most windows not yet drawn, taken one after another
+(seeds 130, 201, 193, 183, 190, 142, 203 and 212, adding 10, 9, 7, 7, 7, 6, 6 and 5), were run in
+full at ``-j 2`` (40 to 42 min each, eight side by side). All passed with no marker beyond the stock
+rules (182,527 to 189,754 stock markers). A first pass of that screening stopped when the disk
+filled; its draws wrote no complete clips and were run again. The DRC row stays open in
+``signoff/pending`` for the 133 windows that no draw has taken.
 
 Not met and not run
 -------------------
 
 Two rows stay open in ``signoff/pending``. The global route ends with 4 tracks of overflow against
 the target of 0, within the job's bound of 8. Every window that holds spare cells has been drawn,
-but 190 of the die's 722 windows have not been drawn in 25 draws, and the DRC row stays open with
+but 133 of the die's 722 windows have not been drawn in 33 draws, and the DRC row stays open with
 them listed (DRC windows).
 
 Weaknesses found in this work, none of them a failed check:

@@ -636,3 +636,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0
      - not recorded
      - Rehearsal of a metal-only change
+   * - DRC draws on the release 1.4 GDS for windows not yet drawn
+     - bb27f02 (the release run's GDS)
+     - ``signoff run --only drc --seed N`` for seeds 130, 142, 183, 190, 193, 201, 203 and 212, each pass; seeds 128 to 218 started and stopped once their clips were written, to read which windows they draw
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 (589 of 722 windows)
+     - not recorded
+     - Release 1.4 spare cells
