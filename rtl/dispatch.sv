@@ -31,6 +31,7 @@ module dispatch
   logic [NUM_CORES-1:0]       credit_pulse;
   logic [NUM_CORES-1:0][3:0]  credit_count;
   logic [NUM_CORES-1:0]       eligible;
+  logic [NUM_CORES-1:0]       link_stalled;
   logic [NUM_CORES-1:0]       open;
   logic [NUM_CORES-1:0]       after_last;
   logic [NUM_CORES-1:0]       upper;
@@ -81,10 +82,20 @@ module dispatch
     end
   end
 
-  // Pass over a core whose beat waits in the skid register
-  // A warp to that core would sit in the main register behind the skid beat and hold the bus for as long
-  // as the core stalls.
-  assign open = eligible & ~(skid_target & {NUM_CORES{skid_full}});
+  // Mark links whose core left its beat at the port
+  // The flop keeps the core's ready off the core choice and the main register's reload.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_stalled <= '0;
+    end else begin
+      link_stalled <= link_full & ~link_ready;
+    end
+  end
+
+  // Pass over a core whose beat waits in the skid register or whose link stalled in the last cycle
+  // A warp to that core would put its first beat in the skid register and its second in the main register,
+  // and the two would hold the bus for as long as the core stalls.
+  assign open = eligible & ~(skid_target & {NUM_CORES{skid_full}}) & ~link_stalled;
 
   // Pick the first open core after the last grant
   // Cores above the last grant go first, then the lowest open core, which keeps the search flat.

@@ -93,6 +93,8 @@ module reorder_buffer
   logic [3:0][ENTRY_BITS-1:0]          bus_entry;
   logic [3:0][WRAP_BITS-1:0]           bus_wrap;
   logic [3:0][COLOR_BITS-1:0]          bus_color;
+  logic [3:0]                          bus_early;
+  logic [NUM_BITS-1:0]                 alloc_next;
   logic [NUM_BANKS-1:0][3:0]           bank_grant;
   logic [NUM_BANKS-1:0][ROW_BITS-1:0]  grant_row;
   logic [3:0]                          wrap_drop;
@@ -138,6 +140,7 @@ module reorder_buffer
     .pk_tag1     (pk_tag1),
     .slot_busy   (slot_busy),
     .reclaim     (reclaim),
+    .alloc_next  (alloc_next),
     .al_valid    (al_valid),
     .al_count    (al_count),
     .al_old      (al_old),
@@ -173,10 +176,12 @@ module reorder_buffer
     .link_data      (link_data),
     .link_pop       (link_pop),
     .reclaim        (reclaim),
+    .alloc_next     (alloc_next),
     .bank_count     (bank_count),
     .bus_entry      (bus_entry),
     .bus_wrap       (bus_wrap),
     .bus_color      (bus_color),
+    .bus_early      (bus_early),
     .bank_grant     (bank_grant),
     .grant_row      (grant_row),
     .bank_request   (bank_request),
@@ -203,6 +208,7 @@ module reorder_buffer
       .rst           (rst),
       .active        (en_bank[b]),
       .bus_color     (bus_color),
+      .bus_early     (bus_early),
       .grant         (bank_grant[b]),
       .grant_row     (grant_row[b]),
       .request       (bank_request[b]),
@@ -357,6 +363,10 @@ module reorder_buffer
         current = reclaim[NUM_BITS-1:ENTRY_BITS] + WRAP_BITS'(bus_entry[j] < reclaim[ENTRY_BITS-1:0]);
         if (checks_on && !rst && bank_grant[b][j] && !ready[bus_entry[j]]) begin
           assert (bus_wrap[j] == current);
+        end
+        // a return that the bank will store was taken after its quad was allocated
+        if (checks_on && !rst && bank_grant[b][j] && !bus_early[j] && !ready[bus_entry[j]]) begin
+          assert (NUM_BITS'({bus_wrap[j], bus_entry[j]} - reclaim) < NUM_BITS'(alloc_next - reclaim));
         end
         // the row registered a cycle ahead is that of the granted bus
         if (checks_on && !rst && bank_grant[b][j]) begin

@@ -15,14 +15,16 @@ module ret_xbar
   input  logic [NUM_CORES-1:0][RET_BITS-1:0]   link_data,
   output logic [NUM_CORES-1:0]                 link_pop,
 
-  // ring position for the wrap check
+  // ring positions for the wrap and allocation checks
   input  logic [NUM_BITS-1:0]                  reclaim,
+  input  logic [NUM_BITS-1:0]                  alloc_next,
 
   // pair buses towards the banks
   input  logic [NUM_BANKS-1:0][1:0]            bank_count,
   output logic [3:0][ENTRY_BITS-1:0]           bus_entry,
   output logic [3:0][WRAP_BITS-1:0]            bus_wrap,
   output logic [3:0][COLOR_BITS-1:0]           bus_color,
+  output logic [3:0]                           bus_early,
   output logic [NUM_BANKS-1:0][3:0]            bank_grant,
   output logic [NUM_BANKS-1:0][ROW_BITS-1:0]   grant_row,
   output logic [NUM_BANKS-1:0]                 bank_request,
@@ -45,6 +47,10 @@ module ret_xbar
   logic [NUM_BUSES-1:0]                 load;
   logic [NUM_CORES-1:0]                 link_parity;
   logic [NUM_CORES-1:0]                 link_wrap_ok;
+  logic [NUM_CORES-1:0]                 link_early;
+  logic [NUM_CORES-1:0]                 link_early_seen;
+  logic [NUM_BUSES-1:0]                 load_early;
+  logic [NUM_BITS-1:0]                  allocated;
   logic [NUM_BUSES-1:0]                 load_parity;
   logic [NUM_BUSES-1:0]                 load_wrap_ok;
   logic [NUM_BUSES-1:0]                 bus_wrap_ok;
@@ -105,6 +111,32 @@ module ret_xbar
     for (int j = 0; j < NUM_BUSES; j++) begin
       load_parity[j] = pick_high[j] ? link_parity[j + NUM_BUSES] : link_parity[j];
       load_wrap_ok[j] = pick_high[j] ? link_wrap_ok[j + NUM_BUSES] : link_wrap_ok[j];
+    end
+  end
+
+  // Mark a beat taken before its quad was allocated
+  // A beat is judged in its first cycle in the link register, against the allocations up to the cycle in
+  // which it was taken. An allocation made while the beat waits carries the wrap that its tag names, so
+  // neither the wrap check nor the ready bit that the bank samples later can tell it apart. The mark rides
+  // with the beat, and the bank drops the beat when it takes it.
+  assign allocated = alloc_next - reclaim;
+
+  always_comb begin
+    for (int k = 0; k < NUM_CORES; k++) begin
+      logic [NUM_BITS-1:0] offset;
+      offset = link_data[k][COLOR_BITS +: NUM_BITS] - reclaim;
+      link_early[k] = link_early_seen[k] | (offset >= allocated);
+    end
+    for (int j = 0; j < NUM_BUSES; j++) begin
+      load_early[j] = pick_high[j] ? link_early[j + NUM_BUSES] : link_early[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_early_seen <= '0;
+    end else begin
+      link_early_seen <= link_valid & ~link_pop & link_early;
     end
   end
 
@@ -194,6 +226,7 @@ module ret_xbar
         bus_entry[j] <= load_data[j][COLOR_BITS +: ENTRY_BITS];
         bus_wrap[j] <= load_data[j][COLOR_BITS + ENTRY_BITS +: WRAP_BITS];
         bus_color[j] <= load_data[j][COLOR_BITS-1:0];
+        bus_early[j] <= load_early[j];
         bus_parity[j] <= load_parity[j];
         bus_ok[j] <= ok_next[j];
       end

@@ -26,6 +26,7 @@ module rob_alloc
   // ring and slot state from the scoreboard
   input  logic [NUM_SLOTS-1:0]          slot_busy,
   input  logic [NUM_BITS-1:0]           reclaim,
+  output logic [NUM_BITS-1:0]           alloc_next,
   output logic                          al_valid,
   output logic [1:0]                    al_count,
   output logic [1:0]                    al_old,
@@ -51,7 +52,6 @@ module rob_alloc
   logic [SLOT_BITS-1:0]  open_slot;
   logic [TILE_BITS-1:0]  open_tile;
   logic [TILE_BITS-1:0]  slot_tile [NUM_SLOTS];
-  logic [NUM_BITS-1:0]   alloc_next;
   logic [SLOT_BITS-1:0]  al_join_slot;
   logic [1:0]            pk_hold;
 

@@ -13,6 +13,7 @@ module rob_bank
 
   // return buses and this bank's grants
   input  logic [3:0][COLOR_BITS-1:0]       bus_color,
+  input  logic [3:0]                       bus_early,
   input  logic [3:0]                       grant,
   input  logic [ROW_BITS-1:0]              grant_row,
   input  logic                             request,
@@ -90,9 +91,10 @@ module rob_bank
 
   // Sample the ready bit as the entry enters the queue, and after that
   // watch this bank's own sets, which are the only ones for its entries.
-  // A stale entry has been written, retired or allocated again since the
-  // return check, so it is dropped and never reaches the macro.
-  assign push_stale = ready_row[grant_row] | (set_valid & (set_row == grant_row));
+  // A stale entry was taken before its quad was allocated, or has been
+  // written, retired or allocated again since the return check, so it is
+  // dropped and never reaches the macro.
+  assign push_stale = ready_row[grant_row] | (set_valid & (set_row == grant_row)) | (|(grant & bus_early));
 
   // drain the oldest entry that can leave: a stale one is dropped, a
   // live one is written when its set is not being read
