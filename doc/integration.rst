@@ -46,8 +46,8 @@ after the layout, and from a clean checkout you can point it at a routed layout 
        three files hold the same parasitics.
    * - SDC
      - ``iwan_wpd_func_ss.sdc`` to ``iwan_wpd_shift_ff.sdc``
-     - Constraints of the routed block for each mode and corner, with nothing sourced (see Timing
-       views).
+     - Constraints of the routed block for each mode and corner, with nothing sourced and every
+       register clocked in the open timer (see Timing views).
    * - spare-cell map
      - ``iwan_wpd_spares.csv``
      - Every spare cell with its master, placement origin, orientation, cluster, the clock and scan
@@ -122,6 +122,17 @@ instead: each budget stands against the clock at its port, as the budget plus th
 input and the budget less the mean arrival for an output. The mean arrival differs by corner, so each
 mode has one file for each corner.
 
+The hand-off constraints hold ``scan_en`` by case analysis on the SE pins of the scan flops, at 0 in
+functional mode and at 1 in shift mode, and leave the port itself free. The two always-on clock
+gates take the inverse of ``scan_en`` as their enable and every clock gate takes ``scan_en`` as its
+test enable, so a case on the port would hold the enable of the always-on gates at 1 in functional
+mode and that of every gate at 1 in shift mode. The open timer passes no clock edge through a gate
+whose enable is held at 1, which would leave the registers behind those gates unclocked. The files
+find the pins with a query on the scan flops (``SDF*`` cells), which matches the 18,045 SE pins of
+the netlist, and every one of them lies on the ``scan_en`` tree without inversion. ``scan_en`` then
+reaches only the clock gates, whose enable checks are timed from the port. ``test_mode`` keeps its
+case on the port, because it reaches only the reset synchronizers' stage select and no clock gate.
+
 .. list-table:: Mean clock arrival at the registers in the release run (bb27f02), ``make views``
    :header-rows: 1
    :widths: 20 40 40
@@ -161,9 +172,8 @@ ideal clock edge at the clock port, no input slew, 10 fF on every output, no clo
 every port at delay 0 against its clock. It compares the setup and hold slack at inputs and the late
 and early arrival at outputs for every scalar port and the lowest, middle and highest bit of every
 bus of each interface (181 ports), and the slack of every input-to-output path, 370 checks in all at
-each corner. The flat run holds ``scan_en`` at 0 on the flops' scan enables rather than at the port,
-because the open timer passes no rising edge through a clock gate whose enable is held at 1, which
-would leave the always-on groups unclocked.
+each corner. The flat run holds ``scan_en`` at 0 on the flops' scan enables, as the hand-off
+constraints do.
 
 The view is the layout tool's timing of the block, while sign-off times the flat block in the open
 timer. The two timers differ by a few picoseconds. On the largest difference found on the final
@@ -229,8 +239,12 @@ Checks of the views
      - both runs pass: 7 cycles of latency, 2.000 quads per cycle in and out
    * - ``views-constraints``
      - Each mode and corner: nothing sourced, no helper, every port delay a number, and no warning
-       or unmatched object while the routed netlist is read and timed in openroad.
-     - all six files pass
+       or unmatched object while the routed netlist is read with the corner's SPEF and timed in
+       openroad. Every register clock pin has an arrival of both clock edges, and the timer lists
+       no unclocked pin and no unconstrained endpoint.
+     - pass on the six files that the views script writes from the release layout. The release
+       run's own files hold ``scan_en`` at the port and miss, with 426 of 18,086 register clock
+       pins unclocked in functional mode and 18,085 in shift mode.
    * - ``views-parasitics``
      - Each corner's SPEF reads without a warning and annotates every net of the netlist that has a
        load.

@@ -6,6 +6,8 @@
 namespace eval ::handoff {
     variable means {}
     variable periods {}
+    variable pin_case 1
+    variable scan_query {[get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]}
 }
 
 # Split a script into its commands, each with the comment lines above it
@@ -36,6 +38,7 @@ proc ::handoff::commands {text} {
 proc ::handoff::resolve {comment command mode} {
     variable means
     variable periods
+    variable pin_case
     set body [string trim $command]
 
     # Branch by mode
@@ -98,6 +101,11 @@ proc ::handoff::resolve {comment command mode} {
         error "cannot resolve: $body"
     }
 
+    # Hold the scan enable on the scan flops rather than at its port
+    if {$pin_case && [regexp {^set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]$} $body -> value]} {
+        set body "set_case_analysis $value [::handoff::scan_pins $value]"
+    }
+
     # A divided clock from outside the block is declared at its own port
     if {[regexp {^create_generated_clock\s+-name\s+(\w+)\s+-source\s+\[get_ports\s+(\w+)\]\s+-divide_by\s+(\d+)\s+(\[get_ports\s+\w+\])$} \
             $body -> name master divisor target]} {
@@ -113,6 +121,28 @@ proc ::handoff::resolve {comment command mode} {
         dict set periods $name $period
     }
     return [concat [lmap line $comment {string trimleft $line}] [list $body]]
+}
+
+# Check that every SE pin of the scan flops follows scan_en, and give the query that finds them
+# The port's case, read with the flow's constraints, has already reached these pins through the scan enable tree, so a
+# pin at another value is on an inverted or separate net and would be held at the wrong value.
+proc ::handoff::scan_pins {value} {
+    variable scan_query
+    set pins [subst $scan_query]
+    if {![llength $pins]} {
+        error "the query of scan flop SE pins finds none"
+    }
+    set astray {}
+    foreach pin $pins {
+        if {[sta::pin_sim_logic_value $pin] ne $value} {
+            lappend astray [get_full_name $pin]
+        }
+    }
+    if {[llength $astray]} {
+        error "[llength $astray] scan flop SE pins do not follow scan_en at $value, such as [lrange $astray 0 2]"
+    }
+    puts "Views: scan_en held at $value on [llength $pins] scan flop SE pins"
+    return $scan_query
 }
 
 # True when a branch condition holds in the mode
@@ -138,10 +168,12 @@ proc ::handoff::script {text mode} {
     return [string trim [join $lines "\n"] "\n"]
 }
 
-# Write the constraints of one mode with the measured mean arrivals, and optionally without port drivers
-proc ::handoff::write {source target mode corner arrivals {drivers 1}} {
+# Write the constraints of one mode with the measured mean arrivals, and optionally without port drivers or with the
+# scan enable's case left at its port
+proc ::handoff::write {source target mode corner arrivals {drivers 1} {pins 1}} {
     variable means $arrivals
     variable periods {}
+    variable pin_case $pins
     set ::handoff::budget_clocks {}
     set handle [open $source]
     set text [read $handle]
@@ -151,6 +183,9 @@ proc ::handoff::write {source target mode corner arrivals {drivers 1}} {
     if {!$drivers} {
         set body [join [lsearch -all -inline -not -regexp [split $body "\n"] {^\s*set_driving_cell\s}] "\n"]
     }
+    if {$pins && [regexp -line {^\s*set_case_analysis\s.*scan_en.*$} $body line]} {
+        error "the case of scan_en is left at its port: $line"
+    }
     set summary [join [lmap {clock time} $means {format "%.2f ps for %s" $time $clock}] " and "]
     set handle [open $target w]
     puts $handle "# Iwan-WPD constraints, mode $mode, corner $corner"
@@ -158,6 +193,11 @@ proc ::handoff::write {source target mode corner arrivals {drivers 1}} {
     puts $handle "# Written by flow/views_sdc.tcl from constraints/flow.sdc on the routed block. Port budgets count"
     puts $handle "# from the mean clock arrival at the registers, here $summary,"
     puts $handle "# so each stands as a number against the clock at its port."
+    if {$pins} {
+        puts $handle "# scan_en is held on the SE pins of the scan flops rather than at its port, because a case on the port"
+        puts $handle "# holds the enable of the always-on clock gates at 1, and in shift mode that of every gate, and the open"
+        puts $handle "# timer passes no clock edge through a gate whose enable is held at 1."
+    }
     puts $handle ""
     puts $handle $body
     close $handle
@@ -197,8 +237,10 @@ foreach item $clocks {
 }
 
 # Write the hand-off constraints, and for the functional mode the copy without drivers that the timing view needs
+# The copy keeps the scan enable's case at the port, because the layout tool passes the clock through the always-on
+# gates under it and the timing view is written there.
 set corner_name [string toupper $corner]
 ::handoff::write $constraints $::env(VIEWS_DIR)/iwan_wpd_${mode}_$corner.sdc $mode $corner_name $arrivals
 if {$mode eq "func"} {
-    ::handoff::write $constraints $::env(VIEWS_WORK)/model_$corner.sdc $mode $corner_name $arrivals 0
+    ::handoff::write $constraints $::env(VIEWS_WORK)/model_$corner.sdc $mode $corner_name $arrivals 0 0
 }

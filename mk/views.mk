@@ -77,9 +77,11 @@ views-timing:
 views-netlist:
 	$(PYTHON) scripts/check_netlist_sim.py $(VIEWS_DIR)/iwan_wpd.v --sim '$(FOUR_STATE_GATES)' --work $(VIEWS_WORK)/netlist
 
-# Constraints of both modes at each corner: nothing sourced, every budget a number, read cleanly on the netlist
+# Constraints of both modes at each corner: nothing sourced, every budget a number, read cleanly on the netlist with
+# the corner's parasitics, every register clocked and every endpoint constrained
 CONSTRAINTS_CHECK = $(PYTHON) scripts/check_constraints.py $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/iwan_wpd_$(mode)_$(1).sdc) \
-                    --netlist $(VIEWS_DIR)/iwan_wpd.v --libs $(LIBS_$(1)) --work $(VIEWS_WORK)/constraints_$(1)
+                    --netlist $(VIEWS_DIR)/iwan_wpd.v --spef $(VIEWS_DIR)/iwan_wpd_$(1).spef --libs $(LIBS_$(1)) \
+                    --work $(VIEWS_WORK)/constraints_$(1)
 
 views-constraints:
 	$(call EACH_CORNER,CONSTRAINTS_CHECK)

@@ -167,6 +167,59 @@ def test_unmatched_port_misses(tmp_path):
     assert "port 'd_valid' not found" in output
 
 
+INVERTERS_SS = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM",
+                            "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz")
+
+
+def gated_constraints(tmp_path, variant, openroad="openroad"):
+    return run_script("check_constraints.py", case("views", f"constraints_gates_{variant}.sdc"),
+                      "--netlist", case("views", "netlist_gates.v"), "--top", "gates_case",
+                      "--libs", SEQUENTIAL_SS, INVERTERS_SS, "--openroad", openroad, "--work", str(tmp_path))
+
+
+def test_scan_enable_on_flops_clocks_both_gates(tmp_path):
+    for mode in ("func", "shift"):
+        code, output = gated_constraints(tmp_path, mode)
+        assert code == 0
+        assert f"PASS         constraints_gates_{mode}.sdc clocks every register: 2 register clock pins" in output
+        assert f"PASS         constraints_gates_{mode}.sdc constrains every endpoint" in output
+
+
+def test_scan_enable_at_port_leaves_always_on_flop_unclocked(tmp_path):
+    code, output = gated_constraints(tmp_path, "port_func")
+    assert code == 1
+    assert "MISS         constraints_gates_port_func.sdc clocks every register: 1 of 2 register clock pins unclocked" in output
+    assert "such as u_always/CLK" in output
+    assert "MISS         constraints_gates_port_func.sdc constrains every endpoint: 2 unconstrained endpoints" in output
+
+
+def test_scan_enable_at_port_in_shift_leaves_every_flop_unclocked(tmp_path):
+    code, output = gated_constraints(tmp_path, "port_shift")
+    assert code == 1
+    assert "clocks every register: 2 of 2 register clock pins unclocked" in output
+    assert "MISS         constraints_gates_port_shift.sdc constrains every endpoint: 4 unconstrained endpoints" in output
+
+
+# Stand-ins for the timer whose report lacks a section or does not add up, with the error each one gives
+TRUNCATED_REPORTS = [
+    ("CONSTRAINTS BEGIN\nCONSTRAINTS END\n", "no complete CLOCK ARRIVALS section"),
+    ("CONSTRAINTS BEGIN\nCONSTRAINTS END\nCLOCK ARRIVALS BEGIN\nCLOCK ARRIVALS END\n", "no count of register clock pins"),
+    ("CONSTRAINTS BEGIN\nCONSTRAINTS END\nCLOCK ARRIVALS BEGIN\nregister clock pins 2\nCLOCK ARRIVALS END\n"
+     "NO CLOCK BEGIN\nNO CLOCK END\nUNCONSTRAINED BEGIN\nWarning: There are 3 unconstrained endpoints.\n  q\n"
+     "UNCONSTRAINED END\n", "the timer counts 3 unconstrained endpoints and lists 1 lines"),
+]
+
+
+def test_incomplete_report_cannot_run(tmp_path):
+    for report, error in TRUNCATED_REPORTS:
+        timer = tmp_path / "timer.sh"
+        timer.write_text(f"#!/bin/sh\nprintf '{report}'\n")
+        timer.chmod(0o755)
+        code, output = gated_constraints(tmp_path, "func", openroad=str(timer))
+        assert code == 2
+        assert error in output
+
+
 def timing(tmp_path, view, corner="FF"):
     nldm = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM")
     libraries = [os.path.join(nldm, f"asap7sc7p5t_{group}") for group in

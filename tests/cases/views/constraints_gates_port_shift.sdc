@@ -1,0 +1,10 @@
+# Constraints case: shift mode with the scan enable held at its port
+create_clock -name clk -period 952 [get_ports clk]
+set_case_analysis 1 [get_ports scan_en]
+set_input_delay -clock clk -max 380 [get_ports {enable scan_in d}]
+set_input_delay -clock clk -min 0 [get_ports {enable scan_in d}]
+set_input_delay -clock clk -max 0 [get_ports scan_en]
+set_input_delay -clock clk -min 0 [get_ports scan_en]
+set_output_delay -clock clk -max 380 [get_ports {q scan_out}]
+set_output_delay -clock clk -min 0 [get_ports {q scan_out}]
+set_load 10 [all_outputs]
