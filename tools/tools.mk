@@ -31,3 +31,6 @@ EQUIVALENCE_RUN  = cd -P $(1) && $(EQUIVALENCE) --config job.yaml; status=$$?; c
 # Four-state simulation for the reset check; the script fills in {filelist}, {top} and {work}
 FOUR_STATE_SIM   = $(SIMULATOR) sim -f {filelist} --top {top} --seed 1
 FOUR_STATE_GATES = $(SIMULATOR) sim -nospecify -f {filelist} --top {top} --seed 1
+
+# Testbench at another bank count: file list, top, build folder and bank count, with the run's plusargs after it
+BENCH_SIM        = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --cache $(3) -GNUM_BANKS=$(4) +define+DUT_NUM_BANKS
