@@ -10,7 +10,7 @@ iwan_wpd,bench_ooo_out_quads_per_cycle,2
 iwan_wpd,bench_out_quads_per_cycle,2
 iwan_wpd,bench_retire_latency_cycles,7
 iwan_wpd,bench_throttled_issue_ratio,0.508
-iwan_wpd,cell_area_um2,15102.4
+iwan_wpd,cell_area_um2,15053.1
 iwan_wpd,core_area_um2,66466.9
 iwan_wpd,die_area_um2,68807.9
 iwan_wpd,excepted_endpoints,26
