@@ -26,6 +26,9 @@ even and odd selects over every head position and the wrap from 2,047 to 0, scan
 inferred gates with ``scan_en`` on their test enables, the four-state reset check on the synthesized
 netlist with the gates, and the register count.
 
+Rows DR25 to DR27 are faults found at the ports and in the hand-off constraints of release 1.4,
+each with the input that shows it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 27 28
@@ -311,3 +314,44 @@ netlist with the gates, and the register count.
      - The specification's ready-bit, clock gating and RTL freeze sections and row DR22 were
        brought up to date.
      - This table and the specification.
+   * - DR25
+     - A core that stalled on the final beat of a warp stopped dispatch to every core. With that beat
+       at its port and ``dsp_ready`` low, the round robin reached the core, which still had credit,
+       and chose it although seven other cores were eligible. The first beat of the new warp fell
+       into the skid register and the second into the main register, both for the stalled core, so
+       the other cores took 0.000 beats a cycle until it resumed.
+     - serious
+     - One flop for each link (``link_stalled``) records a beat left at the port in the previous
+       cycle, and the core choice passes over that core. The core's ready stays off the choice and
+       the main register's reload. A warp chosen in the first cycle of the stall, or the cycle
+       before, can still hold the bus, as Iwan-WPD interface, Packing and dispatch, states.
+     - Bench run ``test=last_beat_stall`` and the end of ``test=credits_throttle``: each core in turn
+       stalls for 300 cycles with only its final beat left, and the other cores must take at least
+       0.9 beats a cycle (1.000 measured, 0.000 on the release 1.4 RTL), at 4 and 8 banks.
+   * - DR26
+     - A return taken before its quad was allocated was stored as that quad's color when the quad
+       was allocated while the return waited in its link or bus register. The bank judged the entry
+       only by the ready bit that it samples when it takes the beat, and the allocation had cleared
+       that bit and carried the wrap that the tag named. In 30 cases with the return taken 1 to 10
+       cycles ahead of the quad, behind a burst to its bank, 5 stored the early color at 4 banks.
+     - moderate
+     - The link register judges each beat in its first cycle against the allocation pointer, the
+       mark travels with the beat through the bus register (``bus_early``), and the bank drops a
+       marked beat when it takes it and counts it in DROP_COUNT. The grant and the row lookahead do
+       not see the mark. Only a damaged tag, or a core that returns a quad that it was not given, can
+       send such a return.
+     - Bench run ``test=early_return`` and the end of ``test=tag_errors``: 30 cases, each raising
+       DROP_COUNT by exactly one with the quad reaching blend in its own color, at 4 and 8 banks.
+       Assertion that a return a bank stores lies between the reclaim and allocation pointers.
+   * - DR27
+     - The hand-off constraints held ``scan_en`` by case analysis at its port. The always-on clock
+       gates take ``~scan_en`` as their enable and every gate takes ``scan_en`` as its test enable,
+       and the open timer passes no clock edge through a gate whose enable is held at 1. Read in
+       OpenROAD on the routed netlist, the release 1.4 files left 426 of 18,086 register clock pins
+       unclocked in mode ``func`` and 18,085 in mode ``shift``, while their check passed.
+     - moderate
+     - The views script holds ``scan_en`` on the scan flops' SE pins, and the check of the hand-off
+       constraints fails on a register clock pin without both clock edges and on any unconstrained
+       endpoint.
+     - ``make views-check`` (constraints check) in the release run. The check misses on the
+       release 1.4 files and on a two-flop case in the tests.

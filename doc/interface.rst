@@ -29,7 +29,7 @@ Parameter
      - 4
      - Number of reorder buffer banks. 4 and 8 are the only accepted values, and any other value
        stops elaboration. The ports, formats, registers, capacities, throughput (2 quads per cycle
-       in and out, with returns on at least four return links) and latency below are the same for
+       in and out while each core returns on its own link) and latency below are the same for
        both.
 
 Ports
@@ -403,7 +403,9 @@ with the open slot's tile id joins it. A quad with another tile id opens a free 
 the open slot. A slot is busy while it holds a quad that has not retired, the open slot included, so
 at most eight tiles are in flight and OCCUPANCY.SLOTS reads 0 when every quad has retired. A quad
 that joins an open slot whose quads have all retired makes it busy again. An entry is allocated
-from the cycle in which its quad is taken until the cycle in which it retires. The ring reclaims
+from the cycle in which allocation takes its quad, which can be several cycles after its transfer at
+the rasterizer port, until the cycle in which it retires. A return taken in the quad's transfer
+cycle, or while the quad waits at allocation, is therefore dropped. The ring reclaims
 entries from the head of the oldest busy slot, so an entry of a younger tile that has retired is
 reused only after every older tile has retired up to it.
 
@@ -418,8 +420,9 @@ Packing and dispatch
 ~~~~~~~~~~~~~~~~~~~~
 
 The packer fills warps with quads in allocation order, eight to a warp, whatever their tile and
-primitive. A warp with fewer than eight quads is closed only when no quad has reached the packer
-for ``FLUSH_TIMEOUT`` cycles (0 closes it in the first cycle without a new quad). The packer has
+primitive. A warp with fewer than eight quads is closed once no quad has reached the packer for at
+least ``FLUSH_TIMEOUT`` cycles (the live value, so a value written below the idle time already
+reached closes the warp at once, and 0 closes it in the first cycle without a new quad). The packer has
 three warp buffers. Warps are issued in the order in which they were filled, each to one core, over
 one dispatch bus that sends at most one beat per cycle.
 
@@ -428,9 +431,11 @@ beat whose link is full waits in dispatch, and beats for another core go past it
 link is empty. Beats for one core cannot go past each other, so a core that holds ``dsp_ready`` low
 while dispatch holds two beats for it holds the bus, and no beat reaches any other core until the
 stalled core takes the beat at its port. This happens when the core stalls with two or more beats
-of a warp of three or four beats still to come, or when its next warp was chosen, as the only
-eligible core, before its stall was seen. A core that stalls with one beat left for it in dispatch
-holds only itself.
+of a warp of three or four beats still to come, or when its next warp was chosen in the first cycle
+in which the core left a beat at its port, or in the cycle before. A core that stalls with one beat
+left for it in dispatch holds only itself. While that beat waits, a beat for another core goes past
+it only when that core's link is empty, so the beats of one warp follow at most every second cycle,
+about 0.57 beats a cycle for warps of four beats against 1.0.
 
 For verification, with the rasterizer idle, the warp's quads taken by the allocation without
 waiting, an eligible core whose link is empty and whose ``dsp_ready`` is high, throttling off and at
@@ -449,14 +454,17 @@ Each core has a 4-bit credit counter. It is loaded from the core's CREDITS field
 ends. It decreases by one for each warp issued to the core, whatever the warp's size, and increases
 by one for each cycle in which ``core{k}_credit`` is high. A credit pulse while the counter is 15 is
 ignored, a credit pulse in the cycle of an issue to that core leaves the counter unchanged, and
-credit pulses during the core reset are ignored.
+credit pulses during the core reset are ignored. That holds up to the second rising edge at which
+``rst_n`` is sampled high (the first in test mode), and a pulse at the next edge counts.
 
 A core is eligible while its CREDITS field (the live register value) is non-zero and its counter is
 non-zero. Each warp goes to the first eligible core after the core that received the previous
 warp, in the order 0 to 7 and around. The first search after the core reset starts at core 0. The
-search passes over a core for which dispatch holds a beat that its link could not take, and if it
-passes over every eligible core, the warp waits. Such a beat exists only after the core has held
-``dsp_ready`` low with ``dsp_valid`` high, and only until that beat appears at its port. As a
+search passes over a core for which dispatch holds a beat that its link could not take, and over a
+core that left a beat at its port in the previous cycle (``core{k}_dsp_valid`` high and
+``core{k}_dsp_ready`` low). If it passes over every eligible core, the warp waits. A beat held in
+dispatch exists only after the core has held ``dsp_ready`` low with ``dsp_valid`` high, and only
+until that beat appears at its port. As a
 consequence, the number of warps whose first beat has appeared at core k never exceeds the loaded
 credits plus the credit pulses counted for core k.
 
@@ -480,10 +488,13 @@ in the first cycle of a valid that follows a cycle in which no core offered a re
 then taken one cycle later, and its latency to blend counts from the cycle in which it is taken.
 Otherwise ``core{k}_ret_ready`` is low only for back-pressure or during the core reset.
 
-The block carries 2 quads per cycle in and out only while the returns are spread over at least four
-return links, because each link takes at most half a beat a cycle. With fewer than four enabled
-cores (non-zero CREDITS fields) that return on their own links, the rate is at most half a quad per
-cycle for each of them.
+The block carries 2 quads per cycle in and out while each core returns on its own link. Returns on
+fewer links can lower the rate, because each link takes at most half a beat a cycle and a full
+write queue holds its links back. At 4 banks the rate falls to about 1.9 quads per cycle with each
+return on one of six links, and to 1.85 or less with two cores on each of four links. At 8 banks it
+stays at 2.000 with six links and falls to between 1.90 and 1.98 with four (Iwan-WPD specification,
+Throughput, gives the runs). With fewer than four enabled cores (non-zero CREDITS fields) that
+return on their own links, the rate is at most half a quad per cycle for each of them.
 
 A return that is dropped is still taken. Each return taken is checked in this order:
 
@@ -495,7 +506,10 @@ A return that is dropped is still taken. Each return taken is checked in this or
 3. Otherwise the color is stored in the entry and the entry becomes ready.
 
 The checks of step 2 apply until the color is written, so a return whose entry is allocated again
-after the return is taken, and before it is written, is dropped and counts in DROP_COUNT. Each
+after the return is taken, and before it is written, is dropped and counts in DROP_COUNT. Whether
+the entry is allocated is judged in the cycle in which the return is taken, so a return taken before
+allocation takes its quad is dropped, also when the quad is allocated while the return waits in
+the block. Each
 dropped return counts once, in exactly one counter, even when several are dropped in one
 cycle. The wrap of an entry's current allocation follows from the ring pointers, because at most
 2,048 entries are allocated at once. A return must arrive less than 16 ring wraps (32,768
@@ -527,16 +541,18 @@ Head timeout
 ~~~~~~~~~~~~
 
 Each busy slot counts the cycles for which its head entry (its oldest allocated entry that has not
-retired) has been allocated and not ready. The count restarts when the head moves. When the count
-reaches HEAD_TIMEOUT (0 disables the timeout, and the live register value is used), the head entry
-retires as if it were ready, with coverage 0. STATUS.HEAD_TIMEOUT is set and TIMEOUT_COUNT increases
-by one. The color of such a quad is not specified, and you must not check it. A later return to
-that entry is dropped by the return check (the entry is no longer allocated, or is allocated again
-with another wrap) and counts in DROP_COUNT.
+retired) has been allocated and not ready. The count restarts when the head moves, and holds while
+HEAD_TIMEOUT is 0, which disables the timeout. When the count reaches or passes HEAD_TIMEOUT (the
+live register value), the head entry retires as if it were ready, with coverage 0.
+STATUS.HEAD_TIMEOUT is set and TIMEOUT_COUNT increases by one. The color of such a quad is not
+specified, and you must not check it. A later return to that entry is dropped by the return check
+(the entry is no longer allocated, or is allocated again with another wrap) and counts in
+DROP_COUNT.
 
-The timeout is decided in the cycle in which the count reaches the limit. From then on the head
-retires with coverage 0 and counts in TIMEOUT_COUNT, even when HEAD_TIMEOUT is written to 0, or its
-return arrives, before blend takes it, and it reaches blend in lane 0. A return to it that is
+The timeout is decided in the first cycle in which the count reaches or passes the limit. From then
+on the head retires with coverage 0 and counts in TIMEOUT_COUNT, even when HEAD_TIMEOUT is written
+to 0, or its return arrives, before blend takes it, and it reaches blend in lane 0. A return to it
+that is
 written in the cycle of the decision or later is dropped, even if it was taken at the port before
 the decision. It counts once in DROP_COUNT when the head retires, by the cycle in which the quad is
 valid at blend, and not when the write lands. A return written before that cycle makes the head
@@ -679,7 +695,9 @@ and ignore writes.
      - [11:0]
      - ENTRIES
      - Entries from the head of the oldest busy slot up to the newest allocation, 0 to 2,048.
-       Retired entries of younger tiles count until they are reclaimed.
+       Retired entries of younger tiles count until they are reclaimed. The count starts from a
+       reclaim point that follows the head of the oldest busy slot one cycle later, so ENTRIES can
+       read above 0 in the cycle in which SLOTS falls to 0.
    * - OCCUPANCY
      - [19:16]
      - SLOTS
@@ -835,8 +853,9 @@ Requests that meet
    * - A CREDITS field set to 0 while a warp to that core is in progress
      - The warp completes. The core gets no new warp until the field is non-zero again.
    * - A core that holds ``dsp_ready`` low while other cores have credit
-     - Warps go on to the other cores, unless dispatch holds two beats for the stalled core. Then
-       no beat reaches any core until the stalled core takes its beat.
+     - Warps go on to the other cores, and the stalled core gets no new warp while it leaves its
+       beat at the port. Only when dispatch holds two beats for the stalled core (Packing and
+       dispatch gives the cases) does no beat reach any core until the stalled core takes its beat.
    * - A CSR write and read to one address in one ``aclk`` cycle
      - The read returns the old value.
    * - A CSR write and read to different addresses

@@ -235,10 +235,20 @@ register is empty, so a link takes at most one beat every two cycles, against ab
 each link carries at 2 quads per cycle. Parity and wrap are checked on every link register in R1, side
 by side, so the pick of link k or k+4 for the shared bus only selects their results. A beat that fails
 either check still takes its bus for one cycle and is dropped there, so at most four returns a cycle
-are dropped for parity (one on each bus) and every one of them is counted. The allocation check
-needs no comparison of its own: an entry that is not allocated has its ready bit set, so the stale
-check at the bank drops the return. That check also drops a second return to one entry, whichever
-bus it came on. Each drop is counted once (Iwan-WPD interface, Returns and the return check).
+are dropped for parity (one on each bus) and every one of them is counted.
+
+The allocation check judges each beat in its first cycle in the link register, which is the cycle
+after the port took it. The beat is early when the distance of its 15-bit allocation number from the
+reclaim pointer is not below that of the allocation pointer (``alloc_next``), so a quad allocated in
+the cycle in which its return is taken counts as allocated. The first cycle is enough, because an
+allocation lasts until the reclaim pointer passes it, and from then on the wrap check fails. A flop
+for each link keeps the mark while the beat waits there, and the bus register carries it
+(``bus_early``). A marked beat takes its bus and its bank like any other, and the bank drops it as
+stale when it takes it, so the mark stays off the grant and the row lookahead. The ready bit alone
+cannot judge such a beat. An entry that is not allocated has its ready bit set, but an allocation
+made while the beat waits clears the bit and carries the wrap that the tag names. The stale check at
+the bank also drops a second return to one entry, whichever bus it came on. Each drop is counted
+once (Iwan-WPD interface, Returns and the return check).
 
 The bus register keeps the beat's wrap and checks it against the reclaim pointer again in every
 cycle in which the beat waits for its bank, and a beat that fails is dropped on its bus and counted
@@ -247,8 +257,9 @@ reclaimed and allocated again in between (Iwan-WPD design review, DR14). An allo
 the ready bit is admitted two cycles before the bank can see the clear, with the reclaim pointer
 already past the old allocation, so the check of the cycle before fails first. The result is kept in
 a flop of its own, so that the bus check starts from registers and does not share a compare with the
-link check behind the load select. An assertion states that a return that a bank takes for a
-not-ready entry carries the wrap of that entry's current allocation.
+link check behind the load select. Assertions state that a return that a bank takes for a
+not-ready entry carries the wrap of that entry's current allocation, and, unless it is marked early,
+lies between the reclaim and allocation pointers.
 
 The return links sleep while they are idle. A flop in the always-on group (``ret_awake``) is set a
 cycle after any ``core{k}_ret_valid`` is high, and stays set while a link or a bus holds a beat. It
@@ -317,14 +328,17 @@ its own link's port register and the skid flag, never the packer. While the thro
 leaves the cycle after each beat empty, which halves the issue rate.
 
 Each warp goes to the first eligible core after the previous one, passing over a core for which a
-beat waits in the skid register. If every eligible core is passed over, the warp waits. A stalled
-core therefore gets no second warp that would hold the bus, and the other cores keep receiving
-warps while its beat waits (Iwan-WPD design review, DR17). The beats of a warp go to one link in
-order without interleaving, so a beat cannot pass a skid beat for its own link. A core that stalls
-in the middle of a warp of three or four beats, with two beats for it left in dispatch, therefore
-holds the bus for as long as it stalls. The same happens when a core's next warp was chosen, as the
-only eligible core, in the cycle before its beat fell into the skid register. This is a limitation
-of the design, stated in Iwan-WPD interface, Packing and dispatch.
+beat waits in the skid register, and over a core whose link register held a beat that the core did
+not take in the previous cycle. One flop for each link (``link_stalled``) records that, so the
+core's ready stays off the choice and off the main register's reload. If every eligible core is
+passed over, the warp waits. A stalled core therefore gets no second warp that would hold the bus,
+and the other cores keep receiving warps while it stalls (Iwan-WPD design review, DR17 and DR25).
+The beats of a warp go to one link in order without interleaving, so a beat cannot pass a skid beat
+for its own link. A core that stalls in the middle of a warp of three or four beats, with two beats
+for it left in dispatch, therefore holds the bus for as long as it stalls. The same happens when a
+core's next warp is chosen in the first cycle in which its link register holds a beat that the core
+does not take, or in the cycle before, because the flop has not yet seen the stall. This is a
+limitation of the design, stated in Iwan-WPD interface, Packing and dispatch.
 
 Thermal sensor
 --------------
@@ -375,7 +389,8 @@ the two are ordinary timed paths with no synchronizer. They are kept inside ``cs
 the next. The core keeps a ``clk`` copy of every RW register, and the CSR read multiplexer reads
 ``clk`` copies of the core state. A clear of STATUS or a counter is an ``aclk`` register that the
 core samples for two ``clk`` cycles, which is harmless because a clear repeated in the next cycle
-changes nothing. ``sens_clk`` reaches the sensor through one buffer. The only crossings from it are
+changes nothing. ``sens_clk`` reaches the sensor through a chain of four buffers (Clock tree). The
+only crossings from it are
 ``VALID`` and ``CODE``.
 
 Resets
@@ -1229,8 +1244,9 @@ in the first whole sign-off run. The return links' valid inputs took the same ki
      - reason
    * - ``tsense`` ``CODE`` and ``VALID`` to their first flops: max delay 1.0 ns, no hold
      - An asynchronous crossing that the capture timing in Thermal sensor relies on.
-   * - SENSOR_TRIM to the sensor's ``TRIM`` pins: max delay, no hold
-     - Static while throttling is enabled, because writes are then ignored.
+   * - SENSOR_TRIM to the sensor's ``TRIM`` pins: no timing check
+     - The sensor's views give ``TRIM`` no timing check, so no constraint is written. The pins are
+       static while throttling is enabled, because writes are then ignored.
    * - ``rst_n`` and ``aresetn`` to their synchronizers: max delay, no hold
      - Asynchronous pins.
    * - case analysis on ``test_mode`` and ``scan_en``
@@ -1279,7 +1295,8 @@ Throughput
 ----------
 
 The block must carry 2 quads per cycle in and out at 8 banks, and ``NUM_BANKS``/4 quads per cycle
-below that. The design carries 2 quads per cycle at both bank counts.
+below that. The design carries 2 quads per cycle at both bank counts while each core returns on its
+own link, which meets the requirement at both.
 
 The forward path carries 2 quads per cycle at every stage: two lanes at ``ras_in``, two allocations
 a cycle into consecutive entries (two different position macros), and one beat of two quads a cycle
@@ -1290,12 +1307,41 @@ Each quad costs two accesses of its color set, a write and a retire read, and tw
 macro, a write at allocation and a read at retirement. At 2 quads per cycle that is 4 accesses over
 8 single-ported color sets, half of each set's cycles. This holds at both bank counts, because 4
 banks of two independently accessed sets give the same 8 sets as 8 banks of one. The two retire reads of a cycle lie in different
-banks by construction, while the returns arrive in random order, so the write queues absorb bursts
-to one set in the remaining half. On the return side each of the eight links takes up to one beat
-every two cycles and each of the four buses one beat a cycle, against 2 returns a cycle in all. The
-rate of 2 quads per cycle therefore needs returns on at least four links. With fewer than four
+banks by construction, while the returns arrive in random order, so the write queues absorb most
+bursts to one set in the remaining half. On the return side each of the eight links takes up to one
+beat every two cycles and each of the four buses one beat a cycle, against 2 returns a cycle in all.
+The rate of 2 quads per cycle therefore needs returns on at least four links. With fewer than four
 enabled cores, each returning on its own link, the block carries at most half a quad per cycle for
 each of them (Iwan-WPD design review, DR20).
+
+Returns of several cores on one link come in bursts. A bank's write queue holds two entries, and a
+full queue stops the buses that have a return for it, so the links behind them wait. At 4 banks each
+bank serves a quarter of the returns and its queue fills more often than at 8, so shared links cost
+rate there first. The workload runs with shared links give these rates (run record Return links and
+throughput, Verilator at 7e931d4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - returns
+     - 4 banks
+     - 8 banks
+   * - each core on its own link, ``test=workload`` and ``test=workload_ooo``
+     - 2.000 and 2.000
+     - 2.000 and 2.000
+   * - each return on one of links 0 to 5, 8 credits, ``test=workload_ooo`` at seeds 1 to 5
+     - 1.892 to 1.925
+     - 2.000
+   * - the same, ``test=workload``
+     - 1.913
+     - 2.000
+   * - two cores on each of links 0 to 3, 15 credits, ``test=workload_ooo``
+     - 1.845
+     - 1.996 in and 1.980 out, still falling behind after 28,000 cycles
+   * - the same, ``test=workload``
+     - 1.610
+     - 1.901
 
 The retire side keeps 2 quads a cycle across tile endings because lane 1 takes another tile's ready
 head when the retiring tile offers one quad (Iwan-WPD design review, DR2). Without that, 255-quad
@@ -1309,11 +1355,9 @@ rate. The ring of 2,048 entries covers a mean stay of up to 1,024 cycles from al
 retirement at 2 quads per cycle, so it fills only when heads wait for late returns.
 
 The sustained workload measures ``FIGURE in_quads_per_cycle`` and ``FIGURE out_quads_per_cycle``,
-and the sign-off limits hold each to at least 2.0 whatever the bank count. On the RTL before the
-fixes of Iwan-WPD design review, DR14 to DR20, bench run ``test=workload`` gave 2.000 in and 2.000
-out at 4 banks and at 8. The figures on the RTL with those fixes come from the next bench run. With
-returns out of order within a warp, the output figure rests on the write queue hold of DR15, which a
-committed out-of-order run has not measured yet.
+and the sign-off limits hold each to at least 2.0 whatever the bank count. Bench runs
+``test=workload`` and ``test=workload_ooo`` give 2.000 in and out at 4 banks in the release run,
+and 2.000 at 8 banks in ``make bench-banks`` and in the runs of the table above.
 
 Sizing parameter
 ----------------
@@ -1386,7 +1430,9 @@ runs, under 40 s together:
        returned last.
    * - ``test=credits_throttle``
      - Credit counts and pulses, the core choice and the throttle rate, one core stalled while the
-       others take warps, and a stall in the middle of a four-beat warp (DR17).
+       others take warps, and a stall in the middle of a four-beat warp (DR17). Then each core in
+       turn stalled with only its final beat left, at its port, while the others must take at least
+       0.9 beats a cycle (DR25), which also runs alone as ``test=last_beat_stall``.
    * - ``test=csr``
      - Register access, strobes, SLVERR cases, simultaneous accesses, and captured temperature
        codes with every bit high and low.
@@ -1400,13 +1446,21 @@ runs, under 40 s together:
        slot when HEAD_TIMEOUT is raised and the return comes after it, and head timeouts of one
        cycle that read a position word still in its queue, on each position macro, with two
        complementary words. Then a late return that waits in its bus register while its entry is
-       allocated again (DR14), which also runs alone as ``test=late_return``.
+       allocated again (DR14), which also runs alone as ``test=late_return``, and 30 returns taken 1
+       to 10 cycles before their quad is allocated, behind a burst to its bank (DR26), which also
+       run alone as ``test=early_return``.
    * - ``test=partial``
      - Partial warps and the flush timeout, also while a full warp ahead waits for a credit.
    * - ``test=idle``
      - The registers written as for the workload, then no traffic. Prints ``FIGURE idle_start_ns``
        and ``FIGURE idle_end_ns`` around a window of 4,000 cycles that starts 200 cycles after the
        last register write, whose power gives the idle ratio.
+
+The sign-off runs the bench at 4 banks. ``make bench-banks`` builds it at 8 banks and runs
+``test=last_beat_stall``, ``test=early_return`` and ``test=workload`` there. The workload runs also
+take ``+return_links=N`` (core k returns on link k modulo N), ``+random_links=N`` (each return on a
+link drawn among links 0 to N-1) and ``+credits=C``, and with shared links they report their rates
+without judging them (Throughput).
 
 The project's own scripts cover what the sign-off command does not measure: the scan shift through
 every chain, a four-state simulation in which no control output is unknown after reset, the
