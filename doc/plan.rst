@@ -1550,3 +1550,16 @@ the starting utilization to 54.5% (35,735 um2 with the macros, in the frozen cor
        floorplan check reads 55.8%. The recheck path into ``entry_stale`` now starts at the
        registered row and has +76.1 ps at SS in the flow's final layout, +95.6 ps with the sign-off's
        parasitics (run record Area recovery).
+   * - ``dispatch``
+     - One flop for each link records a beat left at the port in the previous cycle, and the core
+       choice passes over that core.
+     - A core that stalled on the final beat of a warp could be chosen again and hold the bus
+       (Iwan-WPD design review, DR25). The flop's input has +88.3 ps at SS in the release 1.5
+       layout, timed in openroad with the sign-off's parasitics and constraints.
+   * - ``rob_alloc``, ``ret_xbar``, ``rob_bank``, ``reorder_buffer``
+     - Each link register judges its beat against the allocation pointer in its first cycle, the
+       mark rides in the bus register, and the bank drops a marked beat. An assertion checks that a
+       stored return lies between the reclaim and allocation pointers.
+     - A return taken before its quad was allocated was stored when the quad was allocated while
+       the return waited (DR26). The mark's flops have +59.2 ps (``bus_early``) and +69.1 ps
+       (``link_early_seen``) at SS in the same timing, and ``entry_stale`` +82.1 ps.
