@@ -65,7 +65,7 @@ after the layout, and from a clean checkout you can point it at a routed layout 
 Metal-only changes
 ------------------
 
-The layout carries 73 clusters of spare cells for a functional change in metal and vias alone. Their
+The layout carries 71 clusters of spare cells for a functional change in metal and vias alone. Their
 count, mix and reach are derived in Iwan-WPD specification, Metal-only changes. A change uses them as
 follows:
 

@@ -1105,13 +1105,15 @@ Each ``TIELOx1`` ties up to 12 inputs.
      - a core cluster with one ``aclk`` flop and its NOR2 more, 4 TIELO
      - 2.5 um2
      - at ``aclk`` registers out of reach of the CSR clusters
-     - 5
+     - 3
 
 The four CSR clusters hold the CSR change (16 and 16 flops, 32 AO22 for the hold multiplexers and 16
 of the read-back terms, 16 XOR or XNOR and 24 other gates for the compare), and the result flop and
 the last read-back term come from a core cluster beside them. A core cluster holds a control fix of one
-flop and up to 13 gates. In the layout of release 1.4 the 73 clusters hold 1,522 cells and 175.3 um2,
-1.7% of the 10,334 um2 of standard cells at synthesis, and 106 flops.
+flop and up to 13 gates. In the layout of release 1.5 the 71 clusters hold 1,478 cells and 170.1 um2,
+1.6% of the 10,467 um2 of standard cells at synthesis, and 102 flops (83 on ``clk``, 19 on ``aclk``).
+The number of AXI clusters and of core clusters added at registers out of reach follows the
+placement, so it moves from layout to layout (73 clusters in release 1.4).
 
 Reach
 ~~~~~
