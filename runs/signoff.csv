@@ -22,4 +22,4 @@ iwan_wpd,power_mw,276.103
 iwan_wpd,setup_slack_ns,0.023305
 iwan_wpd,synth_cells,71619
 iwan_wpd,timed_endpoints,82297
-iwan_wpd,wire_length_um,1.5499e+06
+iwan_wpd,wire_length_um,1.50913e+06
