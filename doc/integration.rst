@@ -6,9 +6,10 @@ eight shader cores and blend, with its registers on the AXI4-Lite bus at half th
 carries a thermal sensor with a supply of its own. This guide gives what you need to place, connect,
 feed and time the block in the chip. The ports and registers are specified in Iwan-WPD interface,
 and the design in Iwan-WPD specification. Every figure here comes from the release run of release
-1.4 (bb27f02), which built the layout of b3fa47d with its spare cells again from the frozen RTL
-with the changes after the freeze (Iwan-WPD specification, Changes after the freeze), or names the
-run and layout that made it.
+1.5, which built the layout of 3603a42 again from the frozen RTL with the changes after the freeze
+(Iwan-WPD specification, Changes after the freeze), or names the run and layout that made it. The
+release run is the sign-off at c3dd617 on the build that the clean clone at 66a1eee laid out, with
+the project's own checks on that build.
 
 Views
 -----
@@ -28,7 +29,7 @@ after the layout, and from a clean checkout you can point it at a routed layout 
    * - GDS
      - ``iwan_wpd.gds``
      - The routed block with the SRAM macros merged, the same file that passed DRC and LVS in the
-       release run (bb27f02). The sensor ``tsense`` is a cell reference whose layout comes with the
+       release run. The sensor ``tsense`` is a cell reference whose layout comes with the
        sensor's own views.
    * - LEF
      - ``iwan_wpd.lef``
@@ -96,9 +97,9 @@ from the always-on tree, in one case 17 ps before registers behind a fine gate a
 so a path from it into such a register may need a spare buffer or inverter pair for hold; and a path
 into it has that much less setup.
 
-A change is easiest where the room for it is largest. Run record Release 1.4 lists, for each cluster,
-the free routing tracks around it at the end of global route, and the clusters with less than the
-plan asks for. The reach was derived for half of the control registers: a fix on a register with less
+A change is easiest where the room for it is largest. ``make spare-room`` gives, for each cluster,
+the free routing tracks around it at the end of global route, and run record Release 1.5 mends lists
+the 15 clusters of this layout with less than the plan asks for. The reach was derived for half of the control registers: a fix on a register with less
 than about 50 ps of setup slack at SS needs a cluster nearer than the 25 um reach or a cycle more.
 
 Timing views
@@ -128,12 +129,12 @@ gates take the inverse of ``scan_en`` as their enable and every clock gate takes
 test enable, so a case on the port would hold the enable of the always-on gates at 1 in functional
 mode and that of every gate at 1 in shift mode. The open timer passes no clock edge through a gate
 whose enable is held at 1, which would leave the registers behind those gates unclocked. The files
-find the pins with a query on the scan flops (``SDF*`` cells), which matches the 18,045 SE pins of
+find the pins with a query on the scan flops (``SDF*`` cells), which matches the 18,061 SE pins of
 the netlist, and every one of them lies on the ``scan_en`` tree without inversion. ``scan_en`` then
 reaches only the clock gates, whose enable checks are timed from the port. ``test_mode`` keeps its
 case on the port, because it reaches only the reset synchronizers' stage select and no clock gate.
 
-.. list-table:: Mean clock arrival at the registers in the release run (bb27f02), ``make views``
+.. list-table:: Mean clock arrival at the registers in the release run, ``make views``
    :header-rows: 1
    :widths: 20 40 40
 
@@ -141,22 +142,21 @@ case on the port, because it reaches only the reset synchronizers' stage select 
      - ``clk``
      - ``aclk``
    * - SS
-     - 446.49 ps
-     - 438.75 ps
+     - 434.02 ps
+     - 436.63 ps
    * - TT
-     - 317.14 ps
-     - 305.06 ps
+     - 307.71 ps
+     - 303.08 ps
    * - FF
-     - 244.34 ps
-     - 227.34 ps
+     - 236.72 ps
+     - 225.54 ps
 
-The clock tree report on the same layout reads these arrivals within 0.1 ps. The sign-off's helper
-found from 0.8 ps more to 1.3 ps less in the release run (bb27f02), 445.19 ps for ``clk`` and
-437.48 ps for ``aclk`` at SS, so a port path reads up to 1.3 ps more or less slack under the
-hand-off constraints than in sign-off. The worst port paths of the release run stay positive either
-way: the maximum delay from ``rst_n`` to the first stage of its synchronizer
-(``u_rst_sync_core.stage[0]``) with +12.5 ps at SS, and hold from ``ras_quad1[41]`` with +5.7 ps
-at FF.
+The clock tree report on the same layout reads these arrivals within 0.2 ps. The sign-off's helper
+found from 1.3 ps more to 2.1 ps less in the release run, 433.89 ps for
+``clk`` and 434.58 ps for ``aclk`` at SS, so a port path reads up to 2.1 ps more or less slack under
+the hand-off constraints than in sign-off. The worst port path of the release run stays positive
+either way: setup from ``core1_ret_valid`` to its return link's beat register with +23.6 ps at SS.
+The worst hold check, +12.0 ps at FF, lies on a scan path inside the block.
 
 The hand-off constraints declare ``aclk`` at its port as a 1,904 ps clock that rises with ``clk``,
 because the divider lies outside the block and a generated clock at the port has no path from its
@@ -164,7 +164,7 @@ master, which the open timer reports. On the final layout before release 1.0 (2e
 declarations gave the same slack on all 523 setup and hold checks of ``aclk`` register inputs and on
 all 202 checks of registers that a path between the two clocks reaches. This comparison was
 repeated neither on the layout of releases 1.0 to 1.2 (f6b54e2) nor on the layouts of releases 1.3
-and 1.4.
+to 1.5.
 
 ``make views-check`` times each view alone in the open timer and the flat routed layout (its DEF and
 the corner's SPEF, with the constraints the view was written from) under the same conditions: an
@@ -179,7 +179,7 @@ The view is the layout tool's timing of the block, while sign-off times the flat
 timer. The two timers differ by a few picoseconds. On the largest difference found on the final
 layout before release 1.0 (2e11e14), hold at ``core1_dsp_ready`` at SS, the view equals the layout
 tool's own flat timing, and the gap lies in two AND-OR gates whose delay depends on the state of
-their other inputs. In the release run (bb27f02) the largest difference is a hold check at a
+their other inputs. In the release run the largest difference is a hold check at a
 dispatch link's ready input (``core7_dsp_ready`` at SS), which was not traced. The flow already
 allows for such a gap: its setup repair aims 20 ps above zero and the hold repair on the routed
 layout 8 ps, the latter because sign-off has read hold a few picoseconds worse than the layout tool.
@@ -189,7 +189,7 @@ longer cover it. A view that reads worse costs the chip margin but causes no fai
 worse by up to the setup uncertainty of 30 ps, because a larger gap points to a fault, such as a
 view of the wrong corner, which read 17 to 83 ps off on the check's test case.
 
-.. list-table:: Timing views against flat timing in the release run (bb27f02), ``make views-check``
+.. list-table:: Timing views against flat timing in the release run, ``make views-check``
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -198,17 +198,17 @@ view of the wrong corner, which read 17 to 83 ps off on the check's test case.
      - better on hold and early arrival (limit 8 ps)
      - worse (limit 30 ps)
    * - SS
-     - 5.38 ps, ``axi_awvalid`` to ``axi_awready``
-     - 4.44 ps, ``axi_wvalid`` to ``axi_awready``
-     - 15.83 ps, hold at ``core7_dsp_ready``
+     - 7.38 ps, ``axi_awvalid`` to ``axi_awready``
+     - 5.91 ps, ``axi_wvalid`` to ``axi_awready``
+     - 14.70 ps, hold at ``core7_dsp_ready``
    * - TT
-     - 3.36 ps, ``axi_awvalid`` to ``axi_awready``
-     - 2.90 ps, ``axi_wvalid`` to ``axi_awready``
-     - 11.64 ps, hold at ``core7_dsp_ready``
+     - 4.77 ps, ``axi_awvalid`` to ``axi_awready``
+     - 3.93 ps, ``axi_wvalid`` to ``axi_awready``
+     - 10.62 ps, hold at ``core7_dsp_ready``
    * - FF
-     - 2.17 ps, ``axi_awvalid`` to ``axi_awready``
-     - 2.15 ps, ``axi_wvalid`` to ``axi_awready``
-     - 9.27 ps, hold at ``core7_dsp_ready``
+     - 3.20 ps, ``axi_awvalid`` to ``axi_awready``
+     - 3.03 ps, ``axi_wvalid`` to ``axi_awready``
+     - 7.67 ps, hold at ``core6_dsp_ready``
 
 Every view holds the same input-to-output arcs as the flat block, from ``axi_awvalid`` and
 ``axi_wvalid`` to ``axi_awready`` and ``axi_wready`` (see Pins). Test mode opens no other, because
@@ -218,7 +218,7 @@ mode from the netlist and the shift-mode constraints.
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Results of ``make views-check`` in the release run (bb27f02)
+.. list-table:: Results of ``make views-check`` in the release run
    :header-rows: 1
    :widths: 16 48 36
 
@@ -242,17 +242,17 @@ Checks of the views
        or unmatched object while the routed netlist is read with the corner's SPEF and timed in
        openroad. Every register clock pin has an arrival of both clock edges, and the timer lists
        no unclocked pin and no unconstrained endpoint.
-     - pass on the six files that the views script writes from the release layout. The release
-       run's own files hold ``scan_en`` at the port and miss, with 426 of 18,086 register clock
-       pins unclocked in functional mode and 18,085 in shift mode.
+     - all six files pass, with every one of the 18,102 register clock pins clocked in both modes.
+       The release 1.4 files, which held ``scan_en`` at the port, miss on the same check, with 426
+       of 18,086 register clock pins unclocked in functional mode and 18,085 in shift mode.
    * - ``views-parasitics``
      - Each corner's SPEF reads without a warning and annotates every net of the netlist that has a
        load.
-     - 108,896 of 110,129 nets; the other 1,233 have a driver and no load, so no wire
+     - 106,835 of 108,030 nets; the other 1,195 have a driver and no load, so no wire
    * - ``views-gds``
      - The GDS has the same SHA-256 as the layout's, and the sign-off run that read that file after
        it was written passed DRC and LVS.
-     - pass, SHA-256 0d3ce3d5071f04c8...
+     - pass, SHA-256 8d956100aa8b7c52...
 
 Pins
 ----
@@ -309,7 +309,7 @@ Clocks
    * - ``sens_clk``
      - 20 ns
      - 50 MHz at any phase, asynchronous to the others. It drives only the sensor, through four
-       buffers in a line in the layout of the release run (bb27f02).
+       buffers in a line in the layout of the release run.
 
 The CSR paths between ``clk`` and ``aclk`` are ordinary timed paths with no synchronizer. The
 constraints declare ``aclk`` as a clock generated from ``clk`` at its port, so the block was timed
@@ -328,11 +328,11 @@ with the two clocks exactly in phase at its pins, and you must deliver them that
    * - offset
      - At most 10 ps either way. An offset adds to the skew of every path between the two
        domains. With ``aclk`` 10 ps late and 10 ps early at its pin in mode ``func``, the worst
-       slack between the two clocks was +408.5 ps for setup at SS (from ``clk`` to ``aclk``, with
-       ``aclk`` early) and +16.9 ps for hold at FF (from ``clk`` to ``aclk``, with ``aclk``
-       late), and the worst of all paths stayed at +11.0 ps for setup at SS and +6.6 ps for hold
+       slack between the two clocks was +335.1 ps for setup at SS (from ``clk`` to ``aclk``, with
+       ``aclk`` early) and +20.6 ps for hold at FF (from ``aclk`` to ``clk``, with ``aclk``
+       early), and the worst of all paths stayed at +21.7 ps for setup at SS and +12.1 ps for hold
        at FF. These figures come from the project's aclk offset check (``make aclk-offset``) in
-       the release run (bb27f02). A larger offset has not been timed.
+       the release run. A larger offset has not been timed.
    * - insertion delay
      - Nothing to do. The block builds its ``aclk`` tree to the insertion delay of its ``clk``
        tree (Measured figures).
@@ -480,7 +480,7 @@ interface, Thermal sensor.
      - what the chip needs
    * - position
      - Lower left corner at (111.252, 130.800) um, centre at (117.252, 135.800) um, orientation N,
-       in the layout of the release run (bb27f02).
+       in the layout of the release run.
    * - supply
      - ``VDDTS`` at core voltage, fed by one bump of its own (Bump map) and a stack of straps from
        M9 down to M6 that drops vias onto the sensor's M5 stripes. The core straps on M5 to M9 are
@@ -489,7 +489,7 @@ interface, Thermal sensor.
    * - ground
      - ``VSS`` is shared with the core and joined in metal inside the block.
    * - drop
-     - At most 2% on ``VDDTS``, counted from its bump. The release run (bb27f02) measured 0.090%
+     - At most 2% on ``VDDTS``, counted from its bump. The release run measured 0.090%
        (0.627 mV) in sign-off, and 0.086% (0.605 mV) with the project's own drop script.
    * - trims
      - ``TRIM[7:0]`` is driven from the register SENSOR_TRIM (reset value 0x80). A write while
@@ -497,12 +497,12 @@ interface, Thermal sensor.
        Write the trim before you enable throttling.
    * - keep-out
      - A 4 um placement halo and a routing blockage for signals on M1 to M5 over the footprint,
-       which leaves the M4 pin strip on its west edge open. In the release run (bb27f02) the
+       which leaves the M4 pin strip on its west edge open. In the release run the
        project's own checks found no standard cell within 4 um of the sensor, and no signal wiring
        on M1 to M5 over it beyond the sensor's pins and that pin strip. On the layout of releases
        1.0 to 1.2 (f6b54e2) the only such wiring in the strip was a 24 by 32 nm M4 patch of the
        sensor's own ``TRIM[2]`` net. The wiring inside the strip was not listed again on the
-       layouts of releases 1.3 and 1.4. The chip routes nothing over the block, so nothing more is
+       layouts of releases 1.3 to 1.5. The chip routes nothing over the block, so nothing more is
        needed from you.
 
 Bump map
@@ -524,7 +524,7 @@ The 25 um pitch over the macro rows is the block's request, because two 3.0 mW m
 be analysed again, since a 50 um lattice there was estimated at 3.0 to 3.2% of drop (Iwan-WPD
 design review, DR5).
 
-The tables below give the bumps of the layout of the release run (bb27f02) in the block's
+The tables below give the bumps of the layout of the release run in the block's
 coordinates, with the die's lower left corner at the origin and a die of 370.95 x 185.49 um. The
 power grid step (``flow/bumps.tcl``) lays the bumps out by the rules above and writes the M9 feed
 points under each pad into ``signoff/iwan_wpd.sources.toml``, which the sign-off drop analysis uses
@@ -617,35 +617,35 @@ Measured figures
      - run
    * - die
      - 370.95 x 185.49 um
-     - release run (bb27f02)
+     - release run
    * - worst setup slack
-     - +12.5 ps (``func``, SS), +3,263.2 ps (``shift``, SS)
-     - release run (bb27f02)
+     - +23.6 ps (``func``, SS), +3,273.1 ps (``shift``, SS)
+     - release run
    * - worst hold slack
-     - +5.7 ps (``func``, FF), +7.0 ps (``shift``, FF)
-     - release run (bb27f02)
+     - +12.0 ps (``func``, FF), +12.0 ps (``shift``, FF)
+     - release run
    * - port-register skew from the mean clock arrival
-     - 29.5 ps for ``clk`` (limit 47.6 ps) and 5.5 ps for ``aclk`` (limit 95.2 ps), the worst in
+     - 14.8 ps for ``clk`` (limit 47.6 ps) and 3.9 ps for ``aclk`` (limit 95.2 ps), the worst in
        mode ``func`` at SS, TT and FF
-     - release run (bb27f02)
+     - release run
    * - worst register clock-pin slew
-     - 37.9 ps at TT (limit 60 ps)
-     - release run (bb27f02)
+     - 39.1 ps at TT (limit 60 ps)
+     - release run
    * - worst clock-path slew at any tree pin, macro clock pins included
-     - 65.3 ps at SS, 56.7 ps at TT and 52.6 ps at FF, in both modes (limit 67 ps)
-     - clock tree report, release run (bb27f02)
+     - 65.0 ps at SS, 56.4 ps at TT and 52.3 ps at FF, in both modes (limit 67 ps)
+     - clock tree report, release run
    * - power over the workload's busy window
-     - 276.7 mW, of which 53.4 mW in standard cells and 223.3 mW in the macros (an estimate)
-     - release run (bb27f02), bench ``test=workload``
+     - 276.4 mW, of which 53.4 mW in standard cells and 223.0 mW in the macros (an estimate)
+     - release run, bench ``test=workload``
    * - standard-cell power when idle
-     - 3.85 mW, 7.2% of full load (7.2% also in the workload's own idle window)
-     - idle power runs of the release run (bb27f02)
+     - 3.99 mW, 7.5% of full load (7.5% also in the workload's own idle window)
+     - idle power runs of the release run
    * - static drop on ``VDD`` and ``VSS``
-     - 1.99% and 2.17%, with the power of the workload's busy window above
-     - release run (bb27f02)
+     - 1.94% and 1.76%, with the power of the workload's busy window above
+     - release run
    * - static drop on ``VDDTS``
      - 0.090% (sign-off), 0.086% (project's own script)
-     - release run (bb27f02)
+     - release run
 
 .. list-table:: Clock insertion delays
    :header-rows: 1
@@ -655,23 +655,23 @@ Measured figures
      - mean insertion delay at the registers (earliest to latest)
      - run
    * - ``clk`` at SS
-     - 446.6 ps (409.3 to 476.8 ps)
-     - clock tree report, release run (bb27f02)
+     - 434.2 ps (413.1 to 458.7 ps)
+     - clock tree report, release run
    * - ``clk`` at TT
-     - 317.1 ps (289.9 to 337.5 ps)
-     - clock tree report, release run (bb27f02)
+     - 307.7 ps (290.7 to 322.4 ps)
+     - clock tree report, release run
    * - ``clk`` at FF
-     - 244.3 ps (222.1 to 259.2 ps)
-     - clock tree report, release run (bb27f02)
+     - 236.7 ps (222.3 to 248.4 ps)
+     - clock tree report, release run
    * - ``aclk`` at SS
-     - 438.8 ps (435.4 to 444.7 ps), 7.8 ps ahead of ``clk``
-     - clock tree report, release run (bb27f02)
+     - 436.7 ps (433.4 to 439.3 ps), 2.5 ps behind ``clk``
+     - clock tree report, release run
    * - ``aclk`` at TT
-     - 305.1 ps (300.9 to 307.8 ps), 12.0 ps ahead of ``clk``
-     - clock tree report, release run (bb27f02)
+     - 303.1 ps (299.3 to 305.2 ps), 4.6 ps ahead of ``clk``
+     - clock tree report, release run
    * - ``aclk`` at FF
-     - 227.3 ps (223.1 to 230.4 ps), 16.9 ps ahead of ``clk``
-     - clock tree report, release run (bb27f02)
+     - 225.6 ps (221.8 to 227.8 ps), 11.1 ps ahead of ``clk``
+     - clock tree report, release run
 
 Estimates
 ---------
@@ -686,7 +686,7 @@ These figures rest on views that are not characterized, so they are estimates.
      - rests on
    * - timing through the SRAM macros, and the margin of the retire latency
      - The macros' typical-only Liberty views, derated by 10% at sign-off.
-   * - macro power, 223.3 mW over the busy window
+   * - macro power, 223.0 mW over the busy window
      - The same typical-only views.
    * - drop on every rail
      - The standard cells' power from the workload, with the macros at the power given for the
@@ -700,7 +700,7 @@ These figures rest on views that are not characterized, so they are estimates.
        than from a characterized circuit.
 
 The four sign-off checks that share the timing audit (sdc, constrained, exceptions and clocks) ran
-to the end and passed in the release run (bb27f02), with the port-register skew and clock-pin slew
+to the end and passed in the release run, with the port-register skew and clock-pin slew
 given under Measured figures. The clocks check judges the registers' clock pins only. The clock tree
 report reads every pin of every tree, the macros' and the sensor's clock pins included, and fails
 where one is over the clock-path transition limit of 67 ps.

@@ -773,7 +773,8 @@ so half the stacks were expected to serve. A followpin piece that would keep no 
 short row between macro halos, keeps all of its own, and a removed stack takes its M3 and M4 landing
 patches with it. In the release 1.4 release run the drop rose from 1.60% and 1.61% to 1.99% on
 ``VDD`` (at a hold buffer near the south edge of the band) and 2.17% on ``VSS``, within the 3% limit,
-so the followpins and the moved ``VSS`` straps carry more of it than that estimate.
+so the followpins and the moved ``VSS`` straps carry more of it than that estimate. On the release
+1.5 layout it is 1.94% on ``VDD`` (at a clock buffer beside the sensor) and 1.76% on ``VSS``.
 
 ``VDDTS`` has one bump of its own above the sensor and a stack of straps from M9 down to M6, which
 drops vias onto the sensor's M5 ``VDDTS`` stripes. The core straps on M5 to M9 are cut around that
@@ -995,49 +996,50 @@ worst register clock pin is 43.4 ps at TT.
 Spare flops
 ~~~~~~~~~~~
 
-The 106 spare flops of Metal-only changes hang on the always-on trees: 85 on ``u_cg_always`` (``clk``)
-and 21 on ``u_cg_axi`` (``aclk``). The tree builder puts each in a leaf cluster with the registers
-around it. The figures below come from the clock tree report and from a timing session of the routed
-layout (``make spare-clocks``, mode ``func``) on the flow at b3fa47d, whose layout the release
-1.4 release run built again.
+The 102 spare flops of Metal-only changes hang on the always-on trees: 83 on ``u_cg_always`` (``clk``)
+and 19 on ``u_cg_axi`` (``aclk``). The tree builder puts each in a leaf cluster with the registers
+around it. The figures below come from the clock tree report of the release 1.5 release run, from
+the cell account and from a timing session of the routed layout (``make spare-clocks``, mode
+``func``) on the flow at 3603a42, whose layout the release run built again.
 
 .. list-table:: Cost of the spare flops in the clock trees
    :header-rows: 1
    :widths: 52 24 24
 
    * - figure
-     - release 1.3
-     - release 1.4
+     - release 1.3, no spares
+     - release 1.5
    * - registers on ``u_cg_always`` and ``u_cg_axi``
      - 189 and 65
-     - 274 and 86
+     - 272 and 84
    * - clock tree cells (buffers and inverters)
      - 1,248 (266.0 um2)
-     - 1,253 (277.8 um2)
+     - 1,344 (290.4 um2)
    * - ``u_cg_always`` tree at SS: insertion, skew, worst slew
      - 433.4, 12.5, 46.1 ps
-     - 435.3, 42.4, 53.7 ps
+     - 426.6, 26.1, 51.8 ps
    * - ``u_cg_axi`` tree at SS: insertion, skew, worst slew
      - 438.2, 5.8, 41.5 ps
-     - 439.2, 4.8, 43.9 ps
+     - 437.3, 4.0, 39.4 ps
    * - spare flop arrival against its 20 nearest registers of the same clock, SS
      - none
-     - -6.3 ps mean, -35.6 to +20.5 ps
+     - -6.0 ps mean, -31.4 to +7.1 ps
    * - the same at FF
      - none
-     - -2.8 ps mean, -22.3 to +5.7 ps
+     - -3.7 ps mean, -17.4 to +5.6 ps
    * - worst slew at a spare flop's clock pin, SS
      - none
-     - 50.3 ps
+     - 49.7 ps
    * - worst clock-path slew at any tree pin, SS
      - 63.5 ps, at a position macro's clock pin
-     - 65.3 ps, at a color macro's clock pin
+     - 65.0 ps, at a color macro's clock pin
 
 The spread of a spare flop's arrival against its neighbours is of the order of the skew of the
 register groups around it, because the neighbours sit behind other gates with their own trees. The
-``u_cg_always`` tree now spans the whole band, so its own skew rose from 12.5 to 42.4 ps at SS. A
-new register on a spare flop therefore needs its hold and setup read against the registers it
-meets, as any metal-only change does. The clock power of the spare flops is given in run record Release 1.4.
+``u_cg_always`` tree spans the whole band with the spares, so its own skew rose from 12.5 ps to 26.1
+ps at SS (42.4 ps in release 1.4). A new register on a spare flop therefore needs its hold and setup
+read against the registers it meets, as any metal-only change does. The clock power of the spare
+flops is given in run record Release 1.4 spare cells.
 
 Metal-only changes
 ------------------
@@ -1144,7 +1146,7 @@ each register that is still more than 22 um from a cluster of its clock, which c
 edges. The 3 um to the reach allows for the legalizer, which moves registers after the clusters are
 placed. Global placement leaves some registers over the macro rows, so each is taken at the band's
 edge, where the legalizer puts it. The sensor keep-out has no rows, so no spare stands in it. The
-spare check measures the reach again on the final layout: 21.5 um at worst and 12.2 um on average.
+spare check measures the reach again on the final layout: 22.3 um at worst and 12.0 um on average.
 
 The spare cells keep 0.3 um clear of the M5 strap columns, where the grid's via stacks close M3 and
 M4 tracks and the global route had overflowed (Power grid).

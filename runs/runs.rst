@@ -646,3 +646,73 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0 (589 of 722 windows)
      - not recorded
      - Release 1.4 spare cells
+   * - release 1.5 layout, mended RTL
+     - 3603a42
+     - GDS and views in a build folder of its own (``make final``); ``signoff run --only slack,electrical`` passes
+     - +13.8 (flow); +23.6 (sign-off)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 11 at the end of the grt stage (14 after its first route)
+     - 0
+     - 68,808 (die); 15,053 (cells)
+     - Release 1.5 mends
+   * - hand-off constraints of the release 1.4 layout, rebuilt from bb27f02
+     - 6f48b54 (check and views script) on the bb27f02 layout
+     - constraints check on the release 1.4 files misses (426 and 18,085 register clock pins unclocked in func and shift), on files of the new script passes at SS, TT and FF
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - Release 1.5 mends
+   * - workload runs with shared return links, 4 and 8 banks
+     - 7e931d4 (bench) on the 3603a42 RTL
+     - bench runs in Verilator with ``+return_links``, ``+random_links`` and ``+credits``
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not judged
+     - not recorded
+     - Return links and throughput
+   * - CI from a fresh clone
+     - 7017217
+     - ``.ci/run`` with an empty ``HOME``, 19 min 20 s wall with the release run beside it, 6 of 6 steps pass
+     - flow: met
+     - 0
+     - met
+     - not judged
+     - 0
+     - not recorded
+     - Release 1.5 mends
+   * - release 1.5 release run from a clean clone
+     - 66a1eee
+     - ``make signoff SIGNOFF_FLAGS=--release``: layout (final DEF ad9a409e..., as at 3603a42), sign-off SIGNOFF FAIL with 29 checks passing and the record check failing on the wire length (release 1.3's in the record)
+     - +23.6
+     - 0
+     - +12.0 at FF
+     - 11 at the end of the grt stage
+     - 0
+     - 68,808 (die); 15,053 (cells)
+     - Release 1.5 mends
+   * - own checks of the release 1.5 build
+     - 66a1eee (the release run's build)
+     - ``make signoff-own``, 63 min 38 s with the sign-off rerun beside it; every check passes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 15,053 (cells)
+     - Release 1.5 mends
+   * - DRC draws on the release 1.5 layout
+     - 3603a42 (the release run's final DEF)
+     - ``signoff run --only drc --seed N`` for seeds 32, 61, 65 and 69, each pass; seeds 1 to 10, 31 to 39 and 61 to 69 started and stopped once their clips were written, to read which windows they draw
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 (354 of 722 windows)
+     - not recorded
+     - Release 1.5 mends
