@@ -6,7 +6,8 @@ layout. The outline, macros, ports, pins, grid, flow and spare-cell scheme are t
 The RTL changes in ``dispatch`` and in the return path (``rob_alloc``, ``ret_xbar``, ``rob_bank``,
 ``reorder_buffer``), so the block was laid out again from synthesis.
 
-Release 1.5 is commit c3dd617. Its release run is described under Release run below. Commits after c3dd617 change documents and records only.
+Release 1.5 is commit c3dd617. Its release run is described under Release run below. Commits after
+c3dd617 change documents and records only.
 
 Faults and mends
 ----------------
@@ -189,6 +190,14 @@ of 3603a42, whose final DEF is the release run's, commit c3dd617), and because `
 failed sign-off, the rest was run on the same build: the own checks (``make signoff-own``, which
 reads the failed run's report for the workload power and the GDS verdict) and the sign-off again at
 c3dd617 with ``--release`` (``signoff run signoff/iwan_wpd.toml -j 8 --release``).
+
+Every own check passed on that build in 63 min 38 s: idle ratio 7.5% (3.99 mW against 53.35 mW, and
+7.5% in the workload's idle window), the closing of the clock gates, SLVT 7.64% of 104,176 cells,
+the floorplan and scan targets (starting utilization 54.7%, 16 chains of 18,061 flops), ``VDDTS``
+drop 0.086%, the four-state reset checks on RTL and netlist, the scan shift of 64 bits through each
+of the 16 chains, the sensor views, the clock tree report (worst pin 65.0 ps at SS, none over 67 ps),
+the ``aclk`` offset check, the spare check and 6 of 6 view checks. The sign-off's lines of the first
+run are in ``runs/excerpts/release_1.5_signoff.txt``.
 
 Targets
 -------
