@@ -259,7 +259,7 @@ at 3603a42 in a build folder of its own, whose layout the release run built agai
      - 0
    * - DRC windows drawn
      - 589 of 722 over 33 draws, all 86 spare windows
-     - 354 of 722 over 5 draws, 74 of 87 spare windows (DRC windows)
+     - 391 of 722 over 7 draws, 79 of 87 spare windows (DRC windows)
      - every spare window
    * - hand-off constraints read in the open timer
      - 426 register clock pins unclocked in func, 18,085 in shift
@@ -280,24 +280,25 @@ DRC windows
 The spare cells moved with the new placement, so the windows drawn on the release 1.4 layout say
 nothing of this one. Seeds 1 to 10, 31 to 39 and 61 to 69 were started on the release GDS and stopped
 once their window clips were written, only to read which windows each draws; those stopped runs
-checked nothing and are not counted. The four that added the most windows with spare cells to the
-release run's default draw were run in full at ``-j 3`` (31 to 32 min each), and all passed with no
+checked nothing and are not counted. The six that added the most windows with spare cells to the
+release run's default draw were run in full at ``-j 3`` (31 to 33 min each), and all passed with no
 marker beyond the stock block's:
 
 .. code-block:: text
 
     seed  status  markers  stock markers  windows  new  covered
     default  pass          0         187205      145  145      145
-      32  pass          0         186014      145   87      232
-      61  pass          0         186969      145   51      283
-      65  pass          0         182861      145   46      329
-      69  pass          0         184749      145   25      354
-    354 of 722 windows checked at least once (38 x 19 windows of 9.762 x 9.763 um)
-    74 of the 87 windows that hold spare cells of 71 clusters checked at least once
+       7  pass          0         186943      145   88      233
+      32  pass          0         186014      145   50      283
+      39  pass          0         186357      145   38      321
+      61  pass          0         186969      145   23      344
+      65  pass          0         182861      145   27      371
+      69  pass          0         184749      145   20      391
+    391 of 722 windows checked at least once (38 x 19 windows of 9.762 x 9.763 um)
+    79 of the 87 windows that hold spare cells of 71 clusters checked at least once
 
-The 13 spare windows not drawn hold clusters c06, c08, c10, c11, c12, c16, c31, c40, c41, c42, c43,
-c56 and a1, mostly at the die's east edge and in the rows of the staggered grid that the screened
-draws passed over. ``runs/drc_windows_1.5/coverage.txt`` lists them and the other never-drawn
+The 8 spare windows not drawn hold clusters c08, c11, c16, c31, c40, c42, c43 and a1, five of them at
+the die's east and west edges. ``runs/drc_windows_1.5/coverage.txt`` lists them and the other never-drawn
 windows by position. The next screened seeds added at most three spare windows each.
 
 Not met and not run
@@ -305,7 +306,7 @@ Not met and not run
 
 Two rows stay open in ``signoff/pending``. The global route ends with 11 tracks of overflow against
 the target of 0 and the release 1.4 job's bound of 8 (Global route). Of the 87 windows that hold
-spare cells, 74 have been drawn, and the DRC row stays open with the rest listed (DRC windows).
+spare cells, 79 have been drawn, and the DRC row stays open with the rest listed (DRC windows).
 
 Weaknesses found in this work, none of them a failed check:
 

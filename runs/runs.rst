@@ -708,11 +708,11 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - Release 1.5 mends
    * - DRC draws on the release 1.5 layout
      - 3603a42 (the release run's final DEF)
-     - ``signoff run --only drc --seed N`` for seeds 32, 61, 65 and 69, each pass; seeds 1 to 10, 31 to 39 and 61 to 69 started and stopped once their clips were written, to read which windows they draw
+     - ``signoff run --only drc --seed N`` for seeds 7, 32, 39, 61, 65 and 69, each pass; seeds 1 to 10, 31 to 39 and 61 to 69 started and stopped once their clips were written, to read which windows they draw
      - not judged
      - not judged
      - not judged
      - not judged
-     - 0 (354 of 722 windows)
+     - 0 (391 of 722 windows)
      - not recorded
      - Release 1.5 mends
