@@ -6,8 +6,9 @@ layout. The outline, macros, ports, pins, grid, flow and spare-cell scheme are t
 The RTL changes in ``dispatch`` and in the return path (``rob_alloc``, ``ret_xbar``, ``rob_bank``,
 ``reorder_buffer``), so the block was laid out again from synthesis.
 
-Release 1.5 is commit c3dd617. Its release run is described under Release run below. Commits after
-c3dd617 change documents and records only.
+Release 1.5 is commit c3dd617. Its sign-off with ``--release`` on the release run's build ended in
+SIGNOFF PASS (30 checks, the record check included), and every own check passed on the same build
+(Release run below). Commits after c3dd617 change documents and records only.
 
 Faults and mends
 ----------------
@@ -189,7 +190,21 @@ of the new layout was written to the record (``signoff run --record --only routi
 of 3603a42, whose final DEF is the release run's, commit c3dd617), and because ``make`` stops at the
 failed sign-off, the rest was run on the same build: the own checks (``make signoff-own``, which
 reads the failed run's report for the workload power and the GDS verdict) and the sign-off again at
-c3dd617 with ``--release`` (``signoff run signoff/iwan_wpd.toml -j 8 --release``).
+c3dd617 with ``--release`` (``signoff run signoff/iwan_wpd.toml -j 8 --release``). That run took
+111 min with the own checks and two DRC draws beside it and ended as follows:
+
+.. code-block:: text
+
+    PASS  clocks       13 of 13 items passed, 6638 s
+    PASS  exceptions   3 of 3 items passed, 6639 s
+    PASS  constrained  19 of 19 items passed, 6640 s
+    PASS  sdc          22 of 22 items passed, 6647 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS iwan_wpd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The two own checks that read the sign-off's report, the idle ratio and the GDS verdict, were run
+again against this run's report and pass.
 
 Every own check passed on that build in 63 min 38 s: idle ratio 7.5% (3.99 mW against 53.35 mW, and
 7.5% in the workload's idle window), the closing of the clock gates, SLVT 7.64% of 104,176 cells,
@@ -197,7 +212,7 @@ the floorplan and scan targets (starting utilization 54.7%, 16 chains of 18,061 
 drop 0.086%, the four-state reset checks on RTL and netlist, the scan shift of 64 bits through each
 of the 16 chains, the sensor views, the clock tree report (worst pin 65.0 ps at SS, none over 67 ps),
 the ``aclk`` offset check, the spare check and 6 of 6 view checks. The sign-off's lines of the first
-run are in ``runs/excerpts/release_1.5_signoff.txt``.
+run and of the passing one are in ``runs/excerpts/release_1.5_signoff.txt``.
 
 Targets
 -------

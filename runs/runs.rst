@@ -716,3 +716,13 @@ Each row is one run of the flow or the sign-off command. Slack is at the slow co
      - 0 (391 of 722 windows)
      - not recorded
      - Release 1.5 mends
+   * - release 1.5 sign-off on the release run's build
+     - c3dd617 (the record renewed; the build of 66a1eee)
+     - ``signoff run --release -j 8`` (111 min), SIGNOFF PASS with 30 checks, the record check included
+     - +23.6
+     - 0
+     - +12.0 at FF
+     - 11 at the end of the grt stage
+     - 0
+     - 68,808 (die); 15,053 (cells)
+     - Release 1.5 mends
